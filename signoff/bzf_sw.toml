@@ -69,6 +69,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL ties scan_out low and leaves scan_in open"
 
+# the partition alone at its ports: crossfade reads during processing, and
+# aborts and restarts at every cycle of the first gates
+[[extra_bench]]
+top = "bzf_sw_tb"
+files = ["tb/bzf_sw_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=contention", "+test=flush"]
+
 [power]
 mode = "func"
 workload = "test=workload"
