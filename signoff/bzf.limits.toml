@@ -81,3 +81,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_pri_cycles"
 max = 2300
+
+# outline at RTL freeze: 3:2 at 54% utilization of the measured standard-cell
+# and memory area, 2,608.20 x 1,738.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 4540000

@@ -1,6 +1,9 @@
 include = "signoff/bzf.limits.toml"
 design = "design.json"
 
+# the extra DRC rules run over the whole die, each deck well over an hour
+patience = 6
+
 # The bus clock is divided from the core source outside the block and its
 # edges meet every second core edge, so the two share a fixed phase.
 related_clocks = [["clk_core", "clk_bus"]]
