@@ -57,21 +57,36 @@ if status not in (0, 1) or not reports:
     print(f"drc_main: FAIL, the deck exited with {status} and left {len(reports)} reports")
     sys.exit(1)
 
-# boxes of the kit's memories, in microns
+# boxes of the kit's memories, in microns, in the frame of each cell that
+# holds them: a hierarchical run reports a marker in the cell where it is
+# found, which for shapes of a memory inside the partition is the partition
 layout = db.Layout()
 layout.read(args.gds)
 top = layout.cell(args.top)
-memories = []
-instances = top.begin_instances_rec()
-while not instances.at_end():
-    if fnmatch.fnmatch(instances.inst_cell().name, args.memories):
-        memories.append(instances.inst_cell().dbbox().transformed(instances.dtrans() * instances.inst_dtrans()))
-    instances.next()
-print(f"drc_main: {len(memories)} memories in {args.top}")
+memories = {}
 
 
-def inside_memory(points):
-    return any(all(box.contains(point) for point in points) for box in memories)
+def memories_in(name):
+    if name not in memories:
+        boxes = []
+        cell = layout.cell(name)
+        if cell is not None:
+            instances = cell.begin_instances_rec()
+            while not instances.at_end():
+                if fnmatch.fnmatch(instances.inst_cell().name, args.memories):
+                    boxes.append(instances.inst_cell().dbbox().transformed(instances.dtrans() * instances.inst_dtrans()))
+                instances.next()
+            if fnmatch.fnmatch(name, args.memories):
+                boxes.append(cell.dbbox())
+        memories[name] = boxes
+    return memories[name]
+
+
+print(f"drc_main: {len(memories_in(args.top))} memories in {args.top}")
+
+
+def inside_memory(cell, points):
+    return any(all(box.contains(point) for point in points) for box in memories_in(cell))
 
 
 def marker_points(value):
@@ -95,13 +110,14 @@ for report in sorted(reports):
     tree = ElementTree.parse(report)
     for item in tree.getroot().iter("item"):
         rule = (item.findtext("category") or "").strip("'")
+        cell = (item.findtext("cell") or args.top).split(":")[0]
         values = [value.text or "" for value in item.iter("value")]
         points = [point for value in values for point in marker_points(value)]
         if not points:
             unparsed += 1
             counts.setdefault(rule, [0, 0])[0] += 1
             continue
-        counts.setdefault(rule, [0, 0])[1 if inside_memory(points) else 0] += 1
+        counts.setdefault(rule, [0, 0])[1 if inside_memory(cell, points) else 0] += 1
 
 outside = 0
 for rule, (out_count, in_count) in sorted(counts.items()):
