@@ -85,22 +85,44 @@ clock power.
    * - Level
      - Supply
      - Contents
-     - Cells (estimate)
+     - Cells planned
+     - Cells, first synthesis (run 01)
    * - ``bzf`` (top)
      - VDD, always on
      - bus slave and registers, loader, power controller, sample writer, range
        stream path, clamps, reset synchronizers and the partition
      - 3,000
+     - 1,855
    * - ``bzf_sw`` (hardened partition)
      - VDD_SW, switched
      - LANES lanes with their coefficient banks and sample buffers, collector,
        crossfade, weight table and result buffer
      - 28,000
+     - 39,196
 
-LANES is the sizing parameter. Five lanes are planned and six are accepted.
-LANES is set after the first synthesis to the value that comes nearest the
-planned 31,000 cells, and the cell counts above are estimates until then. Six
-lanes need 14 SRAMs and a new macro arrangement.
+Size
+~~~~
+
+LANES is the sizing parameter. Five and six lanes are accepted, and LANES is
+set to the accepted value whose first synthesis comes nearest the estimate of
+31,000 cells. LANES is 5.
+
+Cells are counted without the buffers that ABC inserts, because they are
+removed when the netlist enters OpenROAD (80,298 cells with them in the
+partition's first synthesis, run 01). At five lanes the first synthesis gave
+39,196 cells in the partition and 1,855 in the top, about 41,000 in all. Six
+lanes were not synthesized. They add a lane with its arithmetic, bank and
+sample buffer, so they can only come further from 31,000, and they would need
+14 SRAMs and a new macro arrangement.
+
+The count stands above 31,000 because the partition's arithmetic is larger
+than its estimate of 28,000 cells. Every lane has a complex multiplier of
+14-bit samples by 10-bit coefficients and two 31-bit accumulators, and the
+collector and the crossfade each blend I and Q with a 16-bit weight. Booth
+multipliers and parallel-prefix adders brought the partition to 34,798 cells
+(run 04). The RTL then split each product into two partial products on
+five-bit halves of the coefficient (run 05), and the last synthesis counts
+38,744 cells in the partition and 1,855 in the top, 40,599 in all.
 
 Processing of one PRI
 ---------------------
@@ -592,30 +614,66 @@ Partition port budgets, and flat timing across both levels checks it.
 Floorplan
 ---------
 
-The core is a 3:2 rectangle at 54% utilization (cells and macros over the core
-area). With 1.63 mm² of SRAM and an estimated 0.6 mm² of placed cells, the
-core needs (1.63 + 0.6) / 0.54 = 4.13 mm², which is about 2,490 µm by
-1,660 µm. The cell area is an estimate until the first synthesis, and the
-outline is fixed at RTL freeze from the measured area.
+The die is a 3:2 rectangle, and its core is sized for 54% utilization,
+counted as the standard cells of both levels and the 12 SRAMs over the top's
+core area. The outline was fixed at RTL freeze (commit 566f8b4) from the
+measured areas. The sizes below are computed from the areas of the final top
+database of run 23, which are 0.689 mm² of cells in the partition, 0.064 mm²
+in the top and 1.628 mm² of SRAM.
 
-The top keeps an always-on strip 120 µm tall along the north edge, under the
-range stream, bus and handshake pins. The sample writer sits at its west end,
-beside the down-converter pins on the upper part of the west edge. Always-on
-channels 35 µm wide run down the west and east edges and one 25 µm wide runs
-along the south edge, so the top's cells form a ring around the partition.
-The west channel carries the always-on scan nets and their repeaters from the
-south pins to the strip. The south channel holds the clamps of the partition's
-scan outputs. The partition fills the rest, (2,490 - 2 × 35) by
-(1,660 - 120 - 25), which is about 2,420 µm by 1,510 µm or 3.66 mm². With the
-macros and an estimated 0.54 mm² of cells it is about 59% full, and the top
-ring holds an estimated 0.06 mm² of cells in 0.47 mm².
+.. list-table:: Outline from the measured areas (run 23)
+   :header-rows: 1
 
-At RTL freeze the outline was set from the measured areas (run 23 in the
-runs table): 0.689 mm² of cells in the partition and 0.064 mm² in the top,
-0.753 mm² in all, with the 1.628 mm² of SRAM, need a core of 4.41 mm² for
-54%. The partition keeps its 2,420.64 by 1,512.00 µm; the strip grows to
-177.66 µm (47 rows) and the side channels to 79.2 µm, which gives a core of 2,579.04 by
-1,716.12 µm in a die of 2,608.20 by 1,738.80 µm (3:2), and 53.8%.
+   * - Size
+     - Derivation
+     - Value
+   * - core area for 54%
+     - (0.753 + 1.628) / 0.54
+     - 4.41 mm²
+   * - partition
+     - widest macro row plus two gaps of 83 µm, and the four rows plus two
+       channels of 330 µm, on whole sites and rows
+     - 2,420.64 × 1,512.00 µm
+   * - south channel, core to die margin
+     - 25 µm and 11 µm, rounded up to 7 and 3 rows of 3.78 µm
+     - 26.46 µm, 11.34 µm
+   * - core height h
+     - a core of h × (1.5 (h + 2 × 11.34) - 30 µm), which keeps about
+       15 µm from each side of the die, has 4.41 mm² at h = 1,713 µm
+     - 1,713 µm
+   * - north strip
+     - h - 1,512.00 - 26.46 = 175 µm, rounded up to 47 rows
+     - 177.66 µm
+   * - west and east channels
+     - (1.5 (h + 22.68) - 30 - 2,420.64) / 2 = 77 µm. The flow sets 79 µm,
+       rounded up to 165 sites of 0.48 µm.
+     - 79.20 µm
+   * - core
+     - 2,420.64 + 2 × 79.20 by 1,512.00 + 26.46 + 177.66
+     - 2,579.04 × 1,716.12 µm, 4.426 mm²
+   * - die
+     - core height plus 2 × 11.34, width 1.5 times the height
+     - 2,608.20 × 1,738.80 µm, 4.535 mm²
+   * - utilization
+     - (0.753 + 1.628) / 4.426
+     - 53.8%
+
+The core stands 30 sites (14.40 µm) from the west edge of the die. The
+sign-off runs 24 and 25 record 0.6875 and 0.0650 mm² of cells, which give
+53.8% as well. The first outline, sized from an estimate of 0.6 mm² of cells
+with a 120 µm strip and 35 µm side channels, came to 57.5% when placed
+(run 10), because the partition has about 39,000 cells where 28,000 were
+planned.
+
+The top keeps the always-on strip along the north edge, under the range
+stream, bus and handshake pins. The sample writer sits at its west end,
+beside the down-converter pins on the upper part of the west edge. The
+always-on channels down the west and east edges and along the south edge
+make the top's cells a ring around the partition. The west channel carries
+the always-on scan nets and their repeaters from the south pins to the strip.
+The south channel holds the clamps of the partition's scan outputs. The
+partition, with 0.689 mm² of cells and the SRAMs in 3.660 mm², is 63% full,
+and the ring holds the top's 0.064 mm² of cells in 0.766 mm².
 
 .. list-table:: Pins
    :header-rows: 1
@@ -632,8 +690,6 @@ runs table): 0.689 mm² of cells in the partition and 0.064 mm² in the top,
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 18
-
-The 183 north pins give an average pitch of about 13.6 µm along the strip.
 
 Inside the partition the 12 SRAMs stand in four rows of three, each row facing
 a logic channel. Row N is flush with the partition's north edge, rows M1 and M2
@@ -738,25 +794,88 @@ Power grid
      - top straps over the whole die, with the taps
 
 Signals use Metal1 to Metal5 at both levels. Each rail (VDD, VDD_SW and VSS) is
-fed at four TopMetal2 taps, two on the north edge and two on the south edge,
-and these taps are the top's only supply sources. The partition's abstract
-blocks every layer up to TopMetal1, so the top's vertical supply runs only in
-the always-on ring. A VDD and VSS pair of TopMetal1 straps runs down each side
-channel and joins the TopMetal2 straps that cross the die. These carry VDD to
-the south taps and VDD_SW and VSS down onto the partition's pins. In the strip,
-TopMetal1 VDD_SW straps stand at the x positions of the partition's pin straps
-and abut them, so the north VDD_SW taps reach the partition.
+fed at four TopMetal2 taps, and these taps are the top's only supply sources.
+Two taps of each rail stand on its northmost TopMetal2 strap and two on its
+southmost, a quarter of the die width in from the west and the east edge. The
+partition's abstract blocks every layer up to TopMetal1, so the top's vertical
+supply runs only in the always-on ring. A VDD and VSS pair of TopMetal1 straps
+runs down each side channel and joins the TopMetal2 straps that cross the
+die. These carry VDD to the south taps and VDD_SW and VSS down onto the
+partition's pins. In the strip, TopMetal1 VDD_SW and VSS straps stand at the x
+positions of the partition's pin straps and abut them, so the north taps
+reach the partition.
+
+.. list-table:: Strap sizes
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Nets
+     - Width (µm)
+     - Pitch of each net (µm)
+   * - top
+     - TopMetal2
+     - VDD, VDD_SW, VSS in turn
+     - 10.0
+     - 75.6
+   * - top
+     - TopMetal1, side channels
+     - VDD and VSS
+     - 12.0
+     - one pair a channel
+   * - partition
+     - TopMetal1
+     - VDD_SW, VSS
+     - 8.0
+     - 50.4
+   * - partition
+     - Metal5 over the SRAMs
+     - VDD_SW, VSS
+     - 3.0
+     - 20.0
 
 The static drop may be 2% per rail at 1.25 times the power of the full-rate
 eclipse workload. Static drop is linear in current, so at the workload's own
-power, which sign-off uses, the limit is 2% / 1.25 = 1.6%. The drops of the two
-levels add along the path from a tap to a cell. The top takes 1.1%, from the
-taps through the ring to the partition's pins and to the strip's cells, because
-its path runs across the die. The partition takes 0.5%, from its pins straight
-down to its cells and SRAMs. At 1.2 V these are 13.2 mV and 6.0 mV. The stock
-straps (2.2 µm at a 75.6 µm pitch) give an estimated 0.15 mV per mA at the top,
-which would spend the top's share at about 88 mA, so the straps are widened to
-suit the measured power.
+power, which sign-off uses, the limit is 2% / 1.25 = 1.6%. At the nominal
+1.2 V these are 24 mV and 19.2 mV.
+
+The limit is shared between the levels because their drops add. The
+partition's cells and SRAMs draw their current from the taps through the
+top's grid to the partition's TopMetal1 pins, and then through the
+partition's own grid. The drop at a cell of the partition is therefore the
+top's drop from a tap to the pin plus the partition's drop from the pin to
+the cell. Each level is analysed alone, the partition fed at its pins and
+the top with the partition as a load on those pins, so each level must keep
+within its own share.
+
+.. list-table:: Shares of the static drop
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - At the workload's power
+     - At 1.25 times it
+   * - top
+     - taps through the TopMetal2 straps and the ring to the partition's pins
+       and the strip's cells
+     - 1.1% (13.2 mV)
+     - 1.375% (16.5 mV)
+   * - partition
+     - its TopMetal1 pins straight down to its cells and SRAMs
+     - 0.5% (6.0 mV)
+     - 0.625% (7.5 mV)
+   * - both
+     -
+     - 1.6% (19.2 mV)
+     - 2% (24 mV)
+
+The top takes the larger share because its current runs from taps on the
+north and south edges across up to half the die's height before it reaches a
+load. The partition's pins cover its
+whole area, one strap of each net every 50.4 µm, so its current runs only
+from the strap above a cell down to it. The stock straps (2.2 µm at a 75.6 µm
+pitch) give an estimated 0.15 mV per mA at the top, which would spend the
+top's share at about 88 mA, so the straps were widened to the sizes above.
 
 Scan
 ----
