@@ -31,13 +31,13 @@ stamp = @STAMP_SETTINGS='$(foreach name,$(1),$(name)=$($(name)))' flow/hash.sh $
 SYNTH_SETTINGS := DESIGN_JSON RTL MACROS BLACKBOXES PERIOD_PS
 SCAN_SETTINGS := MACRO_LEFS SCAN_FIRST SCAN_CLOCKS SYNC_FIRST SCAN_EXCLUDE
 FLOORPLAN_SETTINGS := NET_GAP CHANNEL STRIP SIDE_CHANNEL SOUTH_CHANNEL DIE_MARGIN
-PINS_SETTINGS := HALO
+PINS_SETTINGS := HALO STRAP_WIDTH STRAP_PITCH STRAP_OFFSET
 MACROS_SETTINGS := HALO BACK_GAP
 PDN_SETTINGS := SUPPLY_NETS STRAP_WIDTH STRAP_PITCH STRAP_OFFSET MEMORY_STRAP_WIDTH MEMORY_STRAP_PITCH \
   TOP_STRAP_WIDTH TOP_STRAP_PITCH CHANNEL_STRAP_WIDTH
 PLACE_SETTINGS := SDC MODES PLACE_DENSITY DERATE SETUP_MARGIN SLOW_LIBS FAST_LIBS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PORT_BUFFER
 CTS_SETTINGS := $(PLACE_SETTINGS) CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_INSERTION_DELAY HOLD_MARGIN CLOCK_GATE_CELL
-ROUTE_SETTINGS := $(CTS_SETTINGS) LAYER_ADJUSTMENTS DIODE_CELL FILL_CELLS EDGE_DIODES CLOCK_PORTS PARTITION_INSTANCE
+ROUTE_SETTINGS := $(CTS_SETTINGS) DRV_MARGIN LAYER_ADJUSTMENTS DIODE_CELL FILL_CELLS EDGE_DIODES CLOCK_PORTS PARTITION_INSTANCE
 FINAL_SETTINGS := $(ROUTE_SETTINGS) PHYSICAL_CELLS RCX_RULES GDS_FILES
 
 .PHONY: synth place layout scan floorplan pins macros pdn global place-level synth-level abstract
@@ -125,12 +125,12 @@ $(B)/pdn.stamp: $(B)/macros.odb flow/pdn.tcl flow/$(LEVEL)/pdn.tcl flow/$(LEVEL)
 $(B)/pdn.odb: $(B)/pdn.stamp
 	$(OPENROAD) -log $(B)/pdn.log flow/pdn.tcl
 
-$(B)/global.stamp: $(B)/pdn.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/global_place.tcl flow/open.tcl FORCE
+$(B)/global.stamp: $(B)/pdn.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/global_place.tcl flow/open.tcl $(SET_RC) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 $(B)/global.odb: $(B)/global.stamp
 	$(OPENROAD) -log $(B)/global.log flow/global_place.tcl
 
-$(B)/place.stamp: $(B)/global.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/place.tcl flow/stitch.tcl flow/clock_root.tcl flow/mode_timing.tcl flow/report.tcl flow/open.tcl FORCE
+$(B)/place.stamp: $(B)/global.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/place.tcl flow/stitch.tcl flow/clock_root.tcl flow/mode_timing.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
 	$(call stamp,$(PLACE_SETTINGS))
 $(B)/place.odb: $(B)/place.stamp
 	$(OPENROAD) -log $(B)/place.log flow/place.tcl
@@ -138,12 +138,12 @@ $(B)/place.odb: $(B)/place.stamp
 	  MODE=$$mode $(OPENROAD) -log $(B)/place.$$mode.log flow/mode_timing.tcl || exit 1; \
 	done
 
-$(B)/cts.stamp: $(B)/place.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/cts.tcl flow/clock_gates.tcl flow/report.tcl flow/open.tcl FORCE
+$(B)/cts.stamp: $(B)/place.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/cts.tcl flow/clock_gates.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
 	$(call stamp,$(CTS_SETTINGS))
 $(B)/cts.odb: $(B)/cts.stamp
 	$(OPENROAD) -log $(B)/cts.log flow/cts.tcl
 
-$(B)/grt.stamp: $(B)/cts.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/grt.tcl flow/report.tcl flow/open.tcl FORCE
+$(B)/grt.stamp: $(B)/cts.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/grt.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
 	$(call stamp,$(ROUTE_SETTINGS))
 $(B)/grt.odb: $(B)/grt.stamp
 	$(OPENROAD) -log $(B)/grt.log flow/grt.tcl
@@ -154,7 +154,7 @@ $(B)/route.odb: $(B)/route.stamp
 	$(OPENROAD) -log $(B)/route.log flow/route.tcl
 
 # last setup and hold repairs on the routed database, by extracted parasitics
-$(B)/eco.stamp: $(B)/route.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/report.tcl flow/open.tcl FORCE
+$(B)/eco.stamp: $(B)/route.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) RCX_RULES ECO_REPAIR)
 $(B)/eco.odb: $(B)/eco.stamp
 	STAGE=route $(OPENROAD) -log $(B)/route_extract.log flow/extract.tcl
@@ -230,6 +230,20 @@ flat:
 drc-main:
 	$${PYTHON_EXE:-python3} scripts/drc_main.py $(B)/final.gds --top $(LEVEL) --out $(B)/drc_main
 
+# per-layer resistance and capacitance of the flow's estimates, fitted to a
+# routed level's extraction; RC_SAMPLE holds its grt.odb, route.odb and
+# route_typ.spef
+RC_SAMPLE ?= $(B)
+RC_OUT ?= flow/rc.tcl
+RC_BASE ?= $(SET_RC)
+.PHONY: rc-fit
+rc-fit:
+	DB=$(RC_SAMPLE)/grt.odb SAMPLE=$(RC_SAMPLE) RC_FILE=$(RC_BASE) $(OPENROAD) -log $(RC_SAMPLE)/rc_estimate.log flow/rc_sample.tcl
+	DB=$(RC_SAMPLE)/route.odb SAMPLE=$(RC_SAMPLE) ROUTED=1 $(OPENROAD) -log $(RC_SAMPLE)/rc_routed.log flow/rc_sample.tcl
+	python3 scripts/rc_fit.py --extracted $(RC_SAMPLE)/route_typ.spef --routed-def $(RC_SAMPLE)/routed.def \
+	  --steiner $(RC_SAMPLE)/steiner_slow.spef --global-route $(RC_SAMPLE)/global_route_slow.spef \
+	  --out $(RC_OUT)
+
 # placed database against the floorplan and scan targets
 check: $(B)/place.odb
 	$(OPENROAD) -log $(B)/check.log flow/check_placed.tcl
@@ -245,3 +259,6 @@ ci:
 # own checks on the final layout
 signoff:
 	scripts/signoff.sh
+
+# hand-off views and the power intent as OpenROAD reads it
+include flow/views.mk

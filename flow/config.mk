@@ -15,7 +15,8 @@ export FAST_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 export TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 export TYP_VOLTS := 1.2
-export SET_RC := $(PLATFORM_DIR)/setRC.tcl
+# wire estimates fitted to the extraction of the routed partition (make rc-fit)
+export SET_RC := flow/rc.tcl
 
 # synthesis
 export DESIGN_JSON := design.json
@@ -54,6 +55,12 @@ export CLOCK_GATE_CELL := sg13g2_slgcp_1
 # Metal2 two edges at the passages between the partition's channels stayed
 # one track over after 50 iterations
 export LAYER_ADJUSTMENTS := Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# design-rule repair on global route's estimate keeps this much (percent)
+# below the slew and capacitance limits: of the nets that the fitted estimate
+# puts over 0.1 pF, the extracted capacitance was at most 1.46 times it, and
+# under 1.40 times for 99 in 100
+export DRV_MARGIN := 30
 export DIODE_CELL := sg13g2_antennanp
 export PORT_BUFFER := sg13g2_buf_4
 export ECO_REPAIR := 1

@@ -71,7 +71,7 @@ global_route -guide_file $out/route.guide -congestion_iterations 50 \
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(DRV_MARGIN) -cap_margin $::env(DRV_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -50,6 +50,15 @@ if {[info exists passages]} {
   }
 }
 
+# At the top no cell may stand over the partition: its rows are cut, and a
+# blockage on its box also keeps out repair and hold buffers that a later
+# stage places before legalizing them
+if {[info exists partition]} {
+  set box [$partition getBBox]
+  odb::dbBlockage_create [block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  puts "macros: blockage over [$partition getName]"
+}
+
 source $::env(FLOW)/macro_check.tcl
 
 write_db $out/macros.odb

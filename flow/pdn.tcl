@@ -19,19 +19,16 @@ proc signal_pin_boxes {} {
   return $pin_boxes
 }
 
-# Each grid via within 0.5 um of a signal pin is taken out, with the fill
-# that pdngen put between the cuts of its stack, which would be left joined
-# to nothing. The rail is fed at the other columns.
-proc clear_pin_vias {pin_boxes} {
+# no grid via within 0.5 um of a signal pin: the pins are placed off the
+# strap columns, so every via stack of the grid stays
+proc check_pin_vias {pin_boxes} {
   set spacing [um 0.5]
-  set removed 0
-  set pieces 0
+  set near {}
   foreach net [[block] getNets] {
     if {![$net isSpecial]} {
       continue
     }
     foreach swire [$net getSWires] {
-      set cleared {}
       foreach box [$swire getWires] {
         if {![$box isVia]} {
           continue
@@ -40,29 +37,17 @@ proc clear_pin_vias {pin_boxes} {
           lassign $pin x0 y0 x1 y1
           if {[$box xMin] < $x1 + $spacing && $x0 - $spacing < [$box xMax] &&
               [$box yMin] < $y1 + $spacing && $y0 - $spacing < [$box yMax]} {
-            lappend cleared [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            odb::dbSBox_destroy $box
-            incr removed
-            break
-          }
-        }
-      }
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [$box getWireShapeType] ne "DRCFILL"} {
-          continue
-        }
-        foreach via $cleared {
-          lassign $via x0 y0 x1 y1
-          if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-            odb::dbSBox_destroy $box
-            incr pieces
+            lappend near [format "%s via at %.2f %.2f" [$net getName] [to_um [$box xMin]] [to_um [$box yMin]]]
             break
           }
         }
       }
     }
   }
-  puts "pdn: $removed grid vias and $pieces fill pieces removed beside signal pins"
+  if {[llength $near]} {
+    error "pdn: [llength $near] grid vias beside signal pins: [lrange $near 0 4]"
+  }
+  puts "pdn: no grid via beside [llength $pin_boxes] signal pin shapes"
 }
 source $::env(FLOW)/$level/pdn.tcl
 

@@ -19,12 +19,15 @@ proc ports_matching {pattern} {
 
 # one group of ports, in order, on a stretch of an edge (microns)
 set constrained {}
+set excluded {}
+set pin_distance 2
+set pin_grouping {-group -order}
 proc pin_group {edge from to pattern} {
   set names [ports_matching $pattern]
   if {![llength $names]} {
     error "pins: no port matches $pattern"
   }
-  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $from]-[format %.2f $to] -group -order
+  set_io_pin_constraint -pin_names $names -region $edge:[format %.2f $from]-[format %.2f $to] {*}$::pin_grouping
   lappend ::constrained {*}$names
 }
 
@@ -41,5 +44,10 @@ if {[llength $free]} {
   error "pins: no side for [llength $free] ports: [lrange $free 0 9]"
 }
 
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -corner_avoidance 0
+set exclude_options {}
+foreach region $excluded {
+  lappend exclude_options -exclude $region
+}
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance $pin_distance -corner_avoidance 0 \
+  {*}$exclude_options
 write_db $out/pins.odb

@@ -6,9 +6,32 @@ export PARTITION_PATH=${PARTITION_PATH:-u_sw}
 export TOP_NETLIST=${TOP_NETLIST:-build/bzf/final.v}
 export PARTITION_NETLIST=${PARTITION_NETLIST:-build/bzf_sw/final.v}
 # %s stands for the corner in a SPEF name and for the mode in the SDC's
-top_spef=${TOP_SPEF:-build/bzf/final_%s.spef}
-partition_spef=${PARTITION_SPEF:-build/bzf_sw/final_%s.spef}
 sdc=${FLAT_SDC:-constraints/bzf/%s.sdc}
+
+# Sign-off's own extraction of a level where its run read this very
+# database; otherwise the flow's nominal extraction, whose slow and fast
+# copies are scaled by 11%, and the figures are then estimates
+extraction() {
+  level=$1
+  if cmp -s "build/$level/final.odb" "build/signoff/$level/layout/final.odb" &&
+     [ -s "build/signoff/$level/parasitics/slow_1p08V_125C.spef" ] &&
+     [ -s "build/signoff/$level/parasitics/fast_1p32V_m40C.spef" ]; then
+    echo "signoff"
+  else
+    echo "flow"
+  fi
+}
+top_source=$(extraction bzf)
+partition_source=$(extraction bzf_sw)
+spef_of() {
+  if [ "$2" = signoff ]; then
+    echo "build/signoff/$1/parasitics/%s.spef"
+  else
+    echo "build/$1/final_%s.spef"
+  fi
+}
+top_spef=${TOP_SPEF:-$(spef_of bzf "$top_source")}
+partition_spef=${PARTITION_SPEF:-$(spef_of bzf_sw "$partition_source")}
 modes=${FLAT_MODES:-func_on func_off shift}
 corners=${FLAT_CORNERS:-slow fast}
 export DERATE=${DERATE:-0.05}
@@ -24,16 +47,29 @@ session() {
   mode=$1
   corner=$2
   MODE=$mode CORNER=$corner \
-    TOP_SPEF=$(printf "$3" "$corner") PARTITION_SPEF=$(printf "$4" "$corner") FLAT_SDC=$(printf "$5" "$mode") \
+    TOP_SPEF=$3 PARTITION_SPEF=$4 FLAT_SDC=$(printf "$5" "$mode") \
     sta -no_splash -exit scripts/flat_timing.tcl > "$FLAT_OUT/${mode}_$corner.log" 2>&1
   echo $? > "$FLAT_OUT/${mode}_$corner.rc"
 }
 export -f session
 
+corner_name() {
+  case $1 in
+    slow) echo slow_1p08V_125C ;;
+    fast) echo fast_1p32V_m40C ;;
+    *) echo "$1" ;;
+  esac
+}
+
 # two sessions at a time
 for mode in $modes; do
   for corner in $corners; do
-    echo "$mode $corner $top_spef $partition_spef $sdc"
+    # sign-off names its parasitics by the kit's corner
+    top_corner=$corner
+    partition_corner=$corner
+    [ "$top_source" = signoff ] && top_corner=$(corner_name "$corner")
+    [ "$partition_source" = signoff ] && partition_corner=$(corner_name "$corner")
+    echo "$mode $corner $(printf "$top_spef" "$top_corner") $(printf "$partition_spef" "$partition_corner") $sdc"
   done
 done | xargs -P 2 -L 1 bash -c 'session "$@"' session
 
@@ -57,6 +93,10 @@ status=0
     done
   done
   echo "ns; cross: worst slack through the partition's pins; unann: loaded nets without parasitics; uncon: unconstrained endpoints"
+  echo "parasitics: top from the $top_source extraction, partition from the $partition_source extraction"
+  if [ "$top_source" = flow ] || [ "$partition_source" = flow ]; then
+    echo "estimate: the flow's slow and fast parasitics are its nominal extraction scaled by 11%"
+  fi
 } > "$summary"
 cat "$summary"
 

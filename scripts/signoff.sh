@@ -12,6 +12,7 @@ ACCEPTED="PASS|OPEN"
 mkdir -p build/signoff_logs
 
 step layout make layout
+step views make views
 step signoff-bzf_sw verdict "$ACCEPTED" build/signoff_logs/bzf_sw.log signoff run signoff/bzf_sw.toml
 step signoff-bzf verdict "$ACCEPTED" build/signoff_logs/bzf.log signoff run signoff/bzf.toml
 step drc-main-bzf make drc-main LEVEL=bzf
@@ -25,5 +26,6 @@ step flat-timing make flat
 step scan-shift make scan-shift
 step four-state make sim-fourstate
 step isolation make sim-isolation
+step upf-check make upf-check
 
 summary

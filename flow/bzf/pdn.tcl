@@ -63,9 +63,9 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # straps that reach the die edge are no pins: the taps below are
 set pdngen_options -dont_add_pins
 
-# The strip's straps stand on the lattice of the partition's supply pins, so
-# their via stacks on the rail along the partition's north edge fall on the
-# partition's signal pins in those columns and leave them no access
+# The strip's straps stand on the lattice of the partition's supply pins,
+# and their via stacks on the rail along the partition's north edge must
+# stay clear of the partition's signal pins as well as the top's
 proc after_pdngen {} {
   abut_partition_pins
   set pin_boxes [signal_pin_boxes]
@@ -74,7 +74,7 @@ proc after_pdngen {} {
       lappend pin_boxes $box
     }
   }
-  clear_pin_vias $pin_boxes
+  check_pin_vias $pin_boxes
   supply_taps
 }
 

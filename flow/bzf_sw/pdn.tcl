@@ -26,8 +26,6 @@ add_pdn_stripe -grid memories -layer Metal5 -width $::env(MEMORY_STRAP_WIDTH) \
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
 
-# The straps' via stacks on the boundary rails stand where the strap columns
-# cross the edge, and some port pins fall in those columns
 proc after_pdngen {} {
-  clear_pin_vias [signal_pin_boxes]
+  check_pin_vias [signal_pin_boxes]
 }

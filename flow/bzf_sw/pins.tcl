@@ -1,3 +1,17 @@
+# The grid's TopMetal1 straps stand in columns over the whole outline, and
+# each has a via stack on the boundary rails: no pin in a column, so that
+# every stack stays and the edge rails are fed at every strap. The pins then
+# stand three Metal2 tracks apart instead of five, and a group is no longer
+# kept in bus order, since the columns split its stretch of the edge.
+set clearance 1.0
+set pin_distance 1.44
+set pin_grouping {}
+foreach x [strap_centers] {
+  set from [format %.2f [expr {$x - $::env(STRAP_WIDTH) / 2 - $clearance}]]
+  set to [format %.2f [expr {$x + $::env(STRAP_WIDTH) / 2 + $clearance}]]
+  lappend excluded top:$from-$to bottom:$from-$to
+}
+
 # north: samples at the west end of the western gap of row N, then the loader
 # and power control; the range stream in the eastern gap, beside the crossfade
 lassign [row_gaps N] west_gap east_gap

@@ -153,3 +153,15 @@ foreach west_gap_m1 [row_gaps M1] west_gap_m2 [row_gaps M2] {
   set top [expr {$middle + $back_gap + [row_height [lindex $rows 5]]}]
   lappend passages [list [expr {max($m1_from, $m2_from)}] $bottom [expr {min($m1_to, $m2_to)}] $top]
 }
+
+# x of each TopMetal1 strap's centre (um), the two nets in turn, as pdngen
+# places them from STRAP_OFFSET
+proc strap_centers {} {
+  set core [[block] getCoreArea]
+  set step [expr {$::env(STRAP_PITCH) / 2}]
+  set centers {}
+  for {set x [expr {[to_um [$core xMin]] + $::env(STRAP_OFFSET)}]} {$x < [to_um [$core xMax]]} {set x [expr {$x + $step}]} {
+    lappend centers $x
+  }
+  return $centers
+}
