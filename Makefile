@@ -155,7 +155,7 @@ $(B)/route.odb: $(B)/route.stamp
 
 # last setup and hold repairs on the routed database, by extracted parasitics
 $(B)/eco.stamp: $(B)/route.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
-	$(call stamp,$(ROUTE_SETTINGS) RCX_RULES ECO_REPAIR)
+	$(call stamp,$(ROUTE_SETTINGS) RCX_RULES ECO_REPAIR CLOCK_SINK_SLEW)
 $(B)/eco.odb: $(B)/eco.stamp
 	STAGE=route $(OPENROAD) -log $(B)/route_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(B)/eco.log flow/eco.tcl
@@ -191,11 +191,19 @@ doc/images/$(LEVEL)_routed.png: $(B)/final.odb flow/picture.py
 	klayout -zz -r flow/picture.py -rd def_file=$(B)/final.def -rd wires=1 -rd width=1200 \
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))" -rd png=$@
 
-# static drop on the placed grid, to size the straps; the top takes the
-# partition's power from its run
-IR_DB ?= $(B)/place.odb
-ir: $(IR_DB)
-	DB=$(IR_DB) $(OPENROAD) -log $(B)/ir.log flow/ir.tcl
+# the workload's activity on a level's netlist: the bench's sustained run
+# simulated on it, and the window that sign-off's power takes traced
+IR_DB ?= $(B)/final.odb
+ACTIVITY_NETLIST ?= $(basename $(IR_DB)).v
+ACTIVITY ?= $(B)/activity/activity.txt
+$(ACTIVITY): $(ACTIVITY_NETLIST) design.json signoff/$(LEVEL).toml scripts/activity.py scripts/activity_window.sv \
+  $(wildcard rtl/*.sv tb/*.sv tb/*.svh tests/cases/*)
+	python3 scripts/activity.py --level $(LEVEL) --netlist $(ACTIVITY_NETLIST) --out $(dir $(ACTIVITY))
+
+# static drop at 1.25 times the workload's power on the routed level; the
+# top takes the partition's power from its run
+ir: $(IR_DB) $(ACTIVITY)
+	DB=$(IR_DB) ACTIVITY=$(ACTIVITY) $(OPENROAD) -log $(B)/ir.log flow/ir.tcl
 
 # maps of each rail over both levels, from the last ir runs of each
 .PHONY: ir-maps flat picture-routed

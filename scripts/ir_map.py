@@ -33,6 +33,32 @@ GLYPHS = {
     "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
     "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
     "W": ["10001", "10001", "10001", "10101", "10101", "10101", "01010"],
+    "B": ["11110", "10001", "10001", "11110", "10001", "10001", "11110"],
+    "C": ["01110", "10001", "10000", "10000", "10000", "10001", "01110"],
+    "E": ["11111", "10000", "10000", "11110", "10000", "10000", "11111"],
+    "F": ["11111", "10000", "10000", "11110", "10000", "10000", "10000"],
+    "G": ["01110", "10001", "10000", "10111", "10001", "10001", "01111"],
+    "H": ["10001", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "I": ["01110", "00100", "00100", "00100", "00100", "00100", "01110"],
+    "J": ["00111", "00010", "00010", "00010", "00010", "10010", "01100"],
+    "K": ["10001", "10010", "10100", "11000", "10100", "10010", "10001"],
+    "L": ["10000", "10000", "10000", "10000", "10000", "10000", "11111"],
+    "M": ["10001", "11011", "10101", "10101", "10001", "10001", "10001"],
+    "O": ["01110", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "P": ["11110", "10001", "10001", "11110", "10000", "10000", "10000"],
+    "Q": ["01110", "10001", "10001", "10001", "10101", "10010", "01101"],
+    "R": ["11110", "10001", "10001", "11110", "10100", "10010", "10001"],
+    "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
+    "U": ["10001", "10001", "10001", "10001", "10001", "10001", "01110"],
+    "X": ["10001", "10001", "01010", "00100", "01010", "10001", "10001"],
+    "Y": ["10001", "10001", "01010", "00100", "00100", "00100", "00100"],
+    "Z": ["11111", "00001", "00010", "00100", "01000", "10000", "11111"],
+    "j": ["00010", "00000", "00110", "00010", "00010", "10010", "01100"],
+    "q": ["00000", "00000", "01101", "10011", "01111", "00001", "00001"],
+    "z": ["00000", "00000", "11111", "00010", "00100", "01000", "11111"],
+    "=": ["00000", "00000", "11111", "00000", "11111", "00000", "00000"],
+    "+": ["00000", "00100", "00100", "11111", "00100", "00100", "00000"],
+    "/": ["00000", "00001", "00010", "00100", "01000", "10000", "00000"],
     "a": ["00000", "00000", "01110", "00001", "01111", "10001", "01111"],
     "b": ["10000", "10000", "10110", "11001", "10001", "10001", "11110"],
     "g": ["00000", "00000", "01111", "10001", "01111", "00001", "01110"],
@@ -114,6 +140,10 @@ def read_report(path):
                 report["partition"] = (words[1], float(words[2]), float(words[3]))
             elif words[0] == "limit_pct":
                 report["limit"] = float(words[1])
+            elif len(words) > 1 and words[1] == "drop_mv":
+                report.setdefault("nets", []).append(words[0])
+            elif words[0] in ("condition", "workload", "window_ns", "scale"):
+                report[words[0]] = line.split(None, 1)[1].strip()
             elif words[0] == "tap":
                 report["taps"].append({"net": words[1], "side": words[2], "x": float(words[3]), "y": float(words[4]), "current_ma": float(words[6])})
     return report
@@ -143,6 +173,8 @@ def main():
 
     supply = 0.0 if args.net == "VSS" else args.volts
     report = read_report(f"{args.top}/ir.rpt")
+    if "condition" not in report:
+        sys.exit(f"ir_map: {args.top}/ir.rpt states no workload, scale and power")
     x0, y0, x1, y1 = report["die"]
     partition = report.get("partition")
 
@@ -158,11 +190,15 @@ def main():
                 if row["Instance"] == partition[0]:
                     offset = abs(float(row["Voltage"]) - supply)
     if args.partition and partition:
-        try:
+        # the partition's drop adds to the top's only at the same workload and scale
+        inner = read_report(f"{args.partition}/ir.rpt")
+        for key in ("workload", "window_ns", "scale"):
+            if inner.get(key) != report.get(key):
+                sys.exit(f"ir_map: {key} of the partition ({inner.get(key)}) is not the top's ({report.get(key)})")
+        # a rail of the top alone has no drop inside the partition
+        if args.net in inner.get("nets", []):
             inside = read_drops(f"{args.partition}/ir.{args.net}.csv", supply, partition[1], partition[2])
-        except FileNotFoundError:
-            pass
-        inside[:, 2] += offset
+            inside[:, 2] += offset
         points = numpy.vstack([points, inside])
     if not len(points):
         sys.exit(f"ir_map: no load pins on {args.net}")
@@ -212,7 +248,8 @@ def main():
     title = f"{args.net}  worst drop {1000 * worst:.2f} mV ({100 * worst / args.volts:.3f}%)"
     if len(inside):
         title += ", top and partition"
-    text(image, margin, 12, title, 2)
+    text(image, margin, 8, title, 2)
+    text(image, margin, 28, report["condition"], 2)
     bar_x = margin + width + 40
     for row in range(height):
         image[top + row, bar_x:bar_x + 24] = colour(numpy.array([1.0 - row / max(height - 1, 1)]))[0]
@@ -224,9 +261,9 @@ def main():
         text(image, bar_x + 34, max(row - 7, 0), f"{1000 * value:.2f} mV", 2)
     caption = "taps: white, with current in mA"
     if limit is not None:
-        caption += f"   limit {limit:.2f}% top"
+        caption += f"   limits at {report['scale']} x power: {limit:.3f}% top"
     if args.partition and partition:
-        caption += f", {read_report(f'{args.partition}/ir.rpt')['limit']:.2f}% partition"
+        caption += f", {read_report(f'{args.partition}/ir.rpt')['limit']:.3f}% partition"
     text(image, margin, top + height + 12, caption, 2)
     text(image, margin, top + height + 32, args.note, 2)
 

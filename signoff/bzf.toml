@@ -86,9 +86,13 @@ reason = "writes answer OKAY or SLVERR and reads always OKAY, and no readable fi
 # of the die in from each side, as the grid script places them
 # (flow/bzf/pdn.tcl writes them to build/bzf/power_sources.txt, and
 # scripts/check_sources.py holds these rows to that file).
+# power of the sustained processing alone, the full-rate workload that the
+# drop limit is stated at; the run's first half loads coefficients
 [power]
 mode = "func_on"
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [["TopMetal2", 652.05, 1687.14], ["TopMetal2", 1956.15, 1687.14], ["TopMetal2", 652.05, 23.94], ["TopMetal2", 1956.15, 23.94]]
 sources.VDD_SW = [["TopMetal2", 652.05, 1712.34], ["TopMetal2", 1956.15, 1712.34], ["TopMetal2", 652.05, 49.14], ["TopMetal2", 1956.15, 49.14]]
 sources.VSS = [["TopMetal2", 652.05, 1661.94], ["TopMetal2", 1956.15, 1661.94], ["TopMetal2", 652.05, 74.34], ["TopMetal2", 1956.15, 74.34]]

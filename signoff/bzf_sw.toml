@@ -77,9 +77,13 @@ files = ["tb/bzf_sw_tb.sv"]
 inc = ["tb"]
 plusargs = ["+test=contention", "+test=flush"]
 
+# power of the sustained processing alone, the full-rate workload that the
+# drop limit is stated at; the run's first half loads coefficients
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 # The kit's main rules only, as a release run takes them at this size; the
 # extra rules would add about an hour to every run
