@@ -14,6 +14,77 @@ read_spef -corner slow $out/route_slow.spef
 read_spef -corner fast $out/route_fast.spef
 report_stage eco_before
 
+# The last pins over a limit on the extracted parasitics get a buffer of
+# their own. repair_design judges its edits here by a wire-load model
+# (EST-0027), and its buffers beside the drivers left these pins over in run
+# 27. A load pin over its slew limit, or a register's clock pin over
+# CLOCK_SINK_SLEW at the slow corner, gets a buffer at the pin. A driver over
+# a limit gets one beside it for its loads beyond 100 um. The buffers are
+# made inside the incremental global route, so their nets get guides.
+proc limit_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc eco_buffer {cell net loads x y} {
+  set index [incr ::eco_index]
+  insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list [to_um $x] [to_um $y]] \
+    -buffer_name eco_buffer_$index -net_name eco_net_$index
+}
+
+proc buffer_violators {} {
+  set ::eco_index 0
+  set at_pin 0
+  set at_driver 0
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::env(CLOCK_SINK_SLEW) ||
+        [get_property $pin slew_max_fall] > $::env(CLOCK_SINK_SLEW)} {
+      lappend sinks [get_full_name $pin]
+    }
+  }
+  foreach name [concat [limit_violators] $sinks] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: $name is over a limit and has no net"
+    }
+    set net [get_nets -of_objects $pin]
+    if {[$iterm getIoType] eq "INPUT"} {
+      set cell [expr {$name in $sinks ? [lindex $::env(CTS_BUFFERS) 0] : $::env(PORT_BUFFER)}]
+      lassign [$iterm getAvgXY] found x y
+      eco_buffer $cell $net $pin $x $y
+      incr at_pin
+      continue
+    }
+    lassign [$iterm getAvgXY] found x0 y0
+    set far {}
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $x0) + abs($y - $y0) > [um 100]} {
+        lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {![llength $far]} {
+      error "eco: $name is over a limit with every load within 100 um"
+    }
+    eco_buffer $::env(PORT_BUFFER) $net $far $x0 $y0
+    incr at_driver
+  }
+  puts "eco: $at_pin buffers at load pins, $at_driver beside drivers"
+}
+
 set before [dict create]
 foreach inst [[block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -23,6 +94,7 @@ foreach inst [[block] getInsts] {
 if {$::env(ECO_REPAIR)} {
   remove_fillers
   global_route -start_incremental
+  buffer_violators
 
   repair_design
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_pin_swap
