@@ -155,7 +155,7 @@ $(B)/route.odb: $(B)/route.stamp
 
 # last setup and hold repairs on the routed database, by extracted parasitics
 $(B)/eco.stamp: $(B)/route.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
-	$(call stamp,$(ROUTE_SETTINGS) RCX_RULES ECO_REPAIR CLOCK_SINK_SLEW)
+	$(call stamp,$(ROUTE_SETTINGS) RCX_RULES ECO_REPAIR CLOCK_SINK_SLEW ECO_MARGIN)
 $(B)/eco.odb: $(B)/eco.stamp
 	STAGE=route $(OPENROAD) -log $(B)/route_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(B)/eco.log flow/eco.tcl

@@ -69,6 +69,7 @@ export ECO_REPAIR := 1
 # the slow corner that pin read 1.385 times its typical slew in run 27, so
 # the ECO buffers a register clock pin over 0.20 ns at the slow corner
 export CLOCK_SINK_SLEW := 0.20
+export ECO_MARGIN := 5
 export FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PHYSICAL_CELLS := $(FILL_CELLS)
 export RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules

@@ -14,24 +14,33 @@ read_spef -corner slow $out/route_slow.spef
 read_spef -corner fast $out/route_fast.spef
 report_stage eco_before
 
-# The last pins over a limit on the extracted parasitics get a buffer of
+# The pins over or near a limit on the extracted parasitics get a buffer of
 # their own. repair_design judges its edits here by a wire-load model
-# (EST-0027), and its buffers beside the drivers left these pins over in run
-# 27. A load pin over its slew limit, or a register's clock pin over
-# CLOCK_SINK_SLEW at the slow corner, gets a buffer at the pin. A driver over
-# a limit gets one beside it for its loads beyond 100 um. The buffers are
-# made inside the incremental global route, so their nets get guides.
-proc limit_violators {} {
+# (EST-0027), and its buffers beside the drivers left such pins over in run
+# 27. A load pin within ECO_MARGIN percent of its slew limit, or a register
+# clock pin over CLOCK_SINK_SLEW at the slow corner, gets a buffer at the
+# pin. A driver within the margin of a limit gets one beside it for its loads
+# beyond 100 um. The margin covers the change of every wire when the ECO
+# routes all nets again: without it, run 29 had five other pins 0.4 to 1.2%
+# over. The buffers are made inside the incremental global route, so their
+# nets get guides.
+proc near_limits {} {
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators -digits 4
+  report_check_types -max_slew -max_capacitance -max_count 400 -digits 4
   set text [sta::redirect_string_end]
-  set pins {}
+  set near [dict create]
   foreach line [split $text \n] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex $line 0]
+    lassign $line name limit value
+    if {[llength $line] < 4 || ![string is double -strict $limit] || ![string is double -strict $value] || $limit <= 0} {
+      continue
+    }
+    set ratio [expr {$value / $limit}]
+    if {$ratio > 1.0 - $::env(ECO_MARGIN) / 100.0 &&
+        (![dict exists $near $name] || [dict get $near $name] < $ratio)} {
+      dict set near $name $ratio
     }
   }
-  return [lsort -unique $pins]
+  return $near
 }
 
 proc eco_buffer {cell net loads x y} {
@@ -44,22 +53,22 @@ proc buffer_violators {} {
   set ::eco_index 0
   set at_pin 0
   set at_driver 0
-  set sinks {}
+  set near [near_limits]
   foreach pin [all_registers -clock_pins] {
     if {[get_property $pin slew_max_rise] > $::env(CLOCK_SINK_SLEW) ||
         [get_property $pin slew_max_fall] > $::env(CLOCK_SINK_SLEW)} {
-      lappend sinks [get_full_name $pin]
+      dict set near [get_full_name $pin] sink
     }
   }
-  foreach name [concat [limit_violators] $sinks] {
+  dict for {name ratio} $near {
     set pin [get_pins $name]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco: $name is over a limit and has no net"
+      error "eco: $name is near a limit and has no net"
     }
     set net [get_nets -of_objects $pin]
     if {[$iterm getIoType] eq "INPUT"} {
-      set cell [expr {$name in $sinks ? [lindex $::env(CTS_BUFFERS) 0] : $::env(PORT_BUFFER)}]
+      set cell [expr {$ratio eq "sink" ? [lindex $::env(CTS_BUFFERS) 0] : $::env(PORT_BUFFER)}]
       lassign [$iterm getAvgXY] found x y
       eco_buffer $cell $net $pin $x $y
       incr at_pin
@@ -76,11 +85,14 @@ proc buffer_violators {} {
         lappend far [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
       }
     }
-    if {![llength $far]} {
+    if {[llength $far]} {
+      eco_buffer $::env(PORT_BUFFER) $net $far $x0 $y0
+      incr at_driver
+    } elseif {$ratio > 1.0} {
       error "eco: $name is over a limit with every load within 100 um"
+    } else {
+      puts "eco: $name at [format %.3f $ratio] of its limit, every load within 100 um, left"
     }
-    eco_buffer $::env(PORT_BUFFER) $net $far $x0 $y0
-    incr at_driver
   }
   puts "eco: $at_pin buffers at load pins, $at_driver beside drivers"
 }
