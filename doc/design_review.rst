@@ -6,7 +6,10 @@ in it, and concrete cases were worked through it step by step: ordinary
 operation, limits, errors, mode changes and the budgets. Each finding below was
 shown with its failing case, and the plan was changed as stated. Findings R1 to
 R9 come from the review of the first plan and S1 to S3 from the review of the
-plan after those fixes.
+plan after those fixes. T1 to T3 come from the review of the partition's pin
+placement off the grid's strap columns (runs 27 to 31), by a reviewer who had
+no part in that change. They are open: the fix is stated, and it has not been
+made yet.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +137,37 @@ plan after those fixes.
        reset edge is a timed clock edge. The minimum reset lengths count the
        synchronizer cycles.
      - recovery and removal checks in every mode, bench run ``resets``
+   * - T1
+     - Each of the 15 VSS via stacks on the partition's boundary rails reaches
+       past the outline, by 0.10 to 0.31 um on Metal2 to Metal5 and 0.63 um
+       on TopMetal1, and the abstract's obstructions end at the outline. A top
+       wire on the Metal5 track next above the partition's north edge
+       (y = 1,550.22 um) is legal to the router and lies 0.01 um from the pad
+       of the stack at x = 916.3 to 923.7 um. The routed top has no shape
+       that close.
+     - medium
+     - open: routing obstructions 1 um deep outside the partition's north and
+       south edges over each VSS strap column, found from the partition's
+       TopMetal1 pins, at the top's grid stage
+     - the kit's main DRC rules on the merged top GDS (``make drc-main``)
+   * - T2
+     - Without group order the pin placer orders each partition group by
+       itself: ``xf_c_i[0]`` stands 175 um from ``xf_c_i[1]``, and the sample
+       bus runs ``[9:2]``, ``[27:20]``, ``[1]``, ``[19:10]``, ``[0]``. The
+       top's pins keep bus order, so the net of ``in_i_q[0]`` runs 293 um
+       against 150 to 236 um for the other bits. No timing or routing check
+       fails.
+     - low
+     - open: each group split into runs of consecutive bits that fit the
+       stretches between strap columns, each run ordered on its own stretch
+       (a trial pins stage placed all 168 pins so)
+     - a check that each group stands in bus order along its edge
+   * - T3
+     - The western gap of row N is split in thirds, so the sample bus gets
+       exactly 38 Metal2 slots for its 38 pins. With its stretch 3 um
+       shorter the pin placer put ``smp_we`` on Metal4 without a message.
+     - low
+     - open: the gap shared in proportion to the pin counts, and the pins
+       stage fails on a partition pin off Metal2 or a group with under 10%
+       spare slots
+     - the pins stage's own check

@@ -284,6 +284,66 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (router, partition)
      -
      - :doc:`19_second_pass`
+   * - 27
+     - bzf_sw
+     - GDS, sign-off (pins off the strap columns, fitted wire estimate)
+     - +0.111 (flow); +0.379 (sign-off)
+     - 0
+     - +0.049 (flow); +0.031 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 688,470 (cells only, sign-off)
+     - :doc:`21_closure`
+   * - 28
+     - bzf
+     - GDS, sign-off without DRC
+     - +0.182 (flow); +0.236 (sign-off)
+     - 0
+     - +0.069 (flow); +0.078 (sign-off)
+     - 0
+     - 0 (router); DRC not run
+     - 66,806 (cells only, sign-off)
+     - :doc:`21_closure`
+   * - 29
+     - bzf_sw
+     - ECO buffers at pins over a limit, GDS, sign-off
+     - +0.179 (flow); +0.471 (sign-off)
+     - 0
+     - +0.020 (flow); +0.028 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 688,660 (cells only, sign-off)
+     - :doc:`21_closure`
+   * - 30
+     - bzf
+     - GDS on run 29's views, not signed off (superseded)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - :doc:`21_closure`
+   * - 31
+     - bzf_sw
+     - ECO margin of 5%, GDS, sign-off
+     - +0.182 (flow); see signoff.csv
+     - 0
+     - +0.014 (flow); see signoff.csv
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 2,316,959
+     - :doc:`21_closure`
+   * - 32
+     - bzf
+     - GDS on run 31's views, sign-off without DRC
+     - +0.165 (flow); see signoff.csv
+     - 0
+     - +0.069 (flow); see signoff.csv
+     - 0
+     - 0 (router); stand-in only
+     - 3,726,994
+     - :doc:`21_closure`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.
