@@ -12,7 +12,7 @@ switched partition on VDD_SW and an always-on top level on VDD.
 ![Routed partition bzf_sw](doc/images/bzf_sw_routed.png)
 
 The design is not signed off. Both levels are routed to GDS (partition run
-31, top run 32 in runs/runs.rst, commit of this README's landing). The
+31, top run 32 in runs/runs.rst, both built from commit cb7b8ad). The
 partition's sign-off run fails on one check only: one memory input pin whose
 slew is 1.2% over its limit. The top's run, without its DRC, passes every
 check but levels, which waits on the partition. The top's sign-off DRC
