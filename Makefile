@@ -41,7 +41,7 @@ ROUTE_SETTINGS := $(CTS_SETTINGS) DRV_MARGIN LAYER_ADJUSTMENTS DIODE_CELL FILL_C
 FINAL_SETTINGS := $(ROUTE_SETTINGS) PHYSICAL_CELLS RCX_RULES GDS_FILES
 
 .PHONY: synth place layout scan floorplan pins macros pdn global place-level synth-level abstract
-.PHONY: picture check ci-flow ci-level ir cts grt route eco final gds route-level
+.PHONY: picture check ci-flow ci-level ir cts grt route eco eco2 final gds route-level
 
 # the partition first: the top places its abstract; LEVEL on the command
 # line makes only that level
@@ -77,6 +77,7 @@ cts: $(B)/cts.odb
 grt: $(B)/grt.odb
 route: $(B)/route.odb
 eco: $(B)/eco.odb
+eco2: $(B)/eco2.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 route-level: $(B)/final.gds
@@ -154,14 +155,21 @@ $(B)/route.odb: $(B)/route.stamp
 	$(OPENROAD) -log $(B)/route.log flow/route.tcl
 
 # last setup and hold repairs on the routed database, by extracted parasitics
-$(B)/eco.stamp: $(B)/route.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/eco.tcl flow/extract.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
+$(B)/eco.stamp: $(B)/route.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/eco.tcl flow/buffer_pins.tcl flow/extract.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
 	$(call stamp,$(ROUTE_SETTINGS) RCX_RULES ECO_REPAIR CLOCK_SINK_SLEW ECO_MARGIN)
 $(B)/eco.odb: $(B)/eco.stamp
 	STAGE=route $(OPENROAD) -log $(B)/route_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(B)/eco.log flow/eco.tcl
 
+# the pins near a limit on the ECO's own wires, buffered on the routed database
+$(B)/eco2.stamp: $(B)/eco.odb $(PARTITION_VIEWS) $(SDC_FILES) flow/eco2.tcl flow/buffer_pins.tcl flow/extract.tcl flow/report.tcl flow/open.tcl $(SET_RC) FORCE
+	$(call stamp,$(ROUTE_SETTINGS) RCX_RULES CLOCK_SINK_SLEW ECO_MARGIN)
+$(B)/eco2.odb: $(B)/eco2.stamp
+	STAGE=eco $(OPENROAD) -log $(B)/eco_extract.log flow/extract.tcl
+	$(OPENROAD) -log $(B)/eco2.log flow/eco2.tcl
+
 # routed database, netlists, parasitics of each corner and GDS
-$(B)/final.stamp: $(B)/eco.odb $(SDC_FILES) $(filter build/%.gds,$(GDS_FILES)) flow/final.tcl flow/gds.sh flow/report.tcl flow/open.tcl FORCE
+$(B)/final.stamp: $(B)/eco2.odb $(SDC_FILES) $(filter build/%.gds,$(GDS_FILES)) flow/final.tcl flow/gds.sh flow/report.tcl flow/open.tcl FORCE
 	$(call stamp,$(FINAL_SETTINGS))
 $(B)/final.odb: $(B)/final.stamp
 	$(OPENROAD) -log $(B)/final.log flow/final.tcl

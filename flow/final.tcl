@@ -1,6 +1,6 @@
 source $::env(FLOW)/open.tcl
 source $::env(FLOW)/report.tcl
-open_stage eco
+open_stage eco2
 set ::clock_tree_built 1
 read_timing
 set_propagated_clock [all_clocks]

@@ -44,10 +44,19 @@ if {[llength $free]} {
   error "pins: no side for [llength $free] ports: [lrange $free 0 9]"
 }
 
-set exclude_options {}
-foreach region $excluded {
-  lappend exclude_options -exclude $region
+# the pin placer for the groups that a level leaves to it
+set unplaced 0
+foreach bterm [[block] getBTerms] {
+  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+    incr unplaced
+  }
 }
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance $pin_distance -corner_avoidance 0 \
-  {*}$exclude_options
+if {$unplaced} {
+  set exclude_options {}
+  foreach region $excluded {
+    lappend exclude_options -exclude $region
+  }
+  place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance $pin_distance -corner_avoidance 0 \
+    {*}$exclude_options
+}
 write_db $out/pins.odb

@@ -75,7 +75,80 @@ proc after_pdngen {} {
     }
   }
   check_pin_vias $pin_boxes
+  guard_partition_stacks
   supply_taps
+}
+
+# The partition's via stacks on its north and south boundary rails reach up to
+# 0.31 um past its outline on Metal2 to Metal5, where its abstract's
+# obstructions end. A routing obstruction 1 um deep over each of its supply
+# columns keeps the top's wires off those pads; it stops short of the top's
+# own supply shapes on the same layer, which the router already keeps clear.
+proc guard_partition_stacks {} {
+  set tech [[ord::get_db] getTech]
+  set bottom_edge $::partition_y
+  set top_edge [expr {$::partition_y + [$::partition_master getHeight]}]
+  set depth [um 1]
+  set layers {}
+  foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+    lappend layers [$tech findLayer $layer_name]
+  }
+
+  # the top's supply shapes in the two bands, as {layer x0 y0 x1 y1}
+  set nearby {}
+  foreach net_name {VDD VDD_SW VSS} {
+    foreach swire [[[block] findNet $net_name] getSWires] {
+      foreach shape [$swire getWires] {
+        if {!([$shape yMin] < $top_edge + $depth && [$shape yMax] > $top_edge) &&
+            !([$shape yMin] < $bottom_edge && [$shape yMax] > $bottom_edge - $depth)} {
+          continue
+        }
+        if {[$shape isVia]} {
+          set via [$shape getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$shape getTechVia]
+          }
+          set shape_layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set shape_layers [list [$shape getTechLayer]]
+        }
+        foreach layer $shape_layers {
+          if {$layer in $layers} {
+            lappend nearby [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+    }
+  }
+
+  set count 0
+  foreach {name box} [partition_pins {^(VDD_SW|VSS)$} TopMetal1] {
+    lassign $box x0 y0 x1 y1
+    foreach layer $layers {
+      foreach {from to} [list $top_edge [expr {$top_edge + $depth}] [expr {$bottom_edge - $depth}] $bottom_edge] {
+        set north [expr {$from == $top_edge}]
+        foreach shape $nearby {
+          lassign $shape shape_layer sx0 sy0 sx1 sy1
+          if {$shape_layer ne $layer || $sx1 <= $x0 || $sx0 >= $x1 || $sy1 <= $from || $sy0 >= $to} {
+            continue
+          }
+          if {$north} {
+            set to [expr {min($to, $sy0)}]
+          } else {
+            set from [expr {max($from, $sy1)}]
+          }
+        }
+        if {$to > $from} {
+          odb::dbObstruction_create [block] $layer $x0 $from $x1 $to
+          incr count
+        }
+      }
+    }
+  }
+  if {!$count} {
+    error "pdn: no routing obstruction over the partition's supply columns"
+  }
+  puts "pdn: $count routing obstructions beside the partition's supply columns"
 }
 
 # pdngen keeps the strip's straps a spacing away from the partition's
