@@ -8,8 +8,7 @@ shown with its failing case, and the plan was changed as stated. Findings R1 to
 R9 come from the review of the first plan and S1 to S3 from the review of the
 plan after those fixes. T1 to T3 come from the review of the partition's pin
 placement off the grid's strap columns (runs 27 to 31), by a reviewer who had
-no part in that change. They are open: the fix is stated, and it has not been
-made yet.
+no part in that change. Their fixes are in the flow from commit 9a19933 on.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +145,9 @@ made yet.
        of the stack at x = 916.3 to 923.7 um. The routed top has no shape
        that close.
      - medium
-     - open: routing obstructions 1 um deep outside the partition's north and
-       south edges over each VSS strap column, found from the partition's
-       TopMetal1 pins, at the top's grid stage
+     - routing obstructions 1 um deep outside the partition's north and
+       south edges over each of its supply columns, found from the
+       partition's TopMetal1 pins, at the top's grid stage
      - the kit's main DRC rules on the merged top GDS (``make drc-main``)
    * - T2
      - Without group order the pin placer orders each partition group by
@@ -158,16 +157,15 @@ made yet.
        against 150 to 236 um for the other bits. No timing or routing check
        fails.
      - low
-     - open: each group split into runs of consecutive bits that fit the
-       stretches between strap columns, each run ordered on its own stretch
-       (a trial pins stage placed all 168 pins so)
-     - a check that each group stands in bus order along its edge
+     - each group placed pin by pin in bus order on the free Metal2 tracks
+       of its stretch, the strap columns skipped
+     - the partition's pins stage, which places every pin itself
    * - T3
      - The western gap of row N is split in thirds, so the sample bus gets
        exactly 38 Metal2 slots for its 38 pins. With its stretch 3 um
        shorter the pin placer put ``smp_we`` on Metal4 without a message.
      - low
-     - open: the gap shared in proportion to the pin counts, and the pins
-       stage fails on a partition pin off Metal2 or a group with under 10%
-       spare slots
+     - the gap shared in proportion to the pin counts, every partition pin
+       on Metal2, and the pins stage fails on a group with under 10% spare
+       tracks (seen to fail with the sample bus given 60% of its stretch)
      - the pins stage's own check

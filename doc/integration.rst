@@ -257,12 +257,19 @@ the sample bus, loader and control pins stand in the gap between bank 0 and
 the weight table, in that order from west to east, and the crossfade pins in
 the gap between the weight table and bank 1. On its south edge ``scan_en``
 and chains 0 to 2 stand between the western macros of the southern row, and
-chains 3 to 5 between the eastern ones. The partition's pins stay out of the
-columns of its TopMetal1 supply straps, so that every via stack of the grid
-on the boundary rails stays. They are therefore not kept in bus order within
-a group, and stand at least three Metal2 tracks apart. This rule is newer
-than the layouts of runs 24 and 25, in which the partition's pins were placed
-in bus order and the grid's vias beside them were taken out.
+chains 3 to 5 between the eastern ones. The west gap is shared among the
+sample, loader and control groups in proportion to their pin counts. The
+partition's pins stay out of the columns of its TopMetal1 supply straps, so
+that every via stack of the grid on the boundary rails stays. Within a group
+the pins stand in bus order from west to east, on Metal2 tracks three tracks
+(1.44 µm) apart, with the columns skipped. Every group has at least a tenth
+of its tracks spare.
+
+The via stacks on the partition's north and south boundary rails reach up
+to 0.31 µm past its outline on Metal2 to Metal5, where the abstract's
+obstructions end. The top therefore has routing obstructions 1 µm deep
+outside those two edges over each of the partition's supply columns, and an
+integrator who places the partition elsewhere needs the same.
 
 Supply
 ------

@@ -14,8 +14,6 @@ mkdir -p build/signoff_logs
 step layout make layout
 step views make views
 step signoff-bzf_sw verdict "$ACCEPTED" build/signoff_logs/bzf_sw.log signoff run signoff/bzf_sw.toml
-step signoff-bzf verdict "$ACCEPTED" build/signoff_logs/bzf.log signoff run signoff/bzf.toml
-step drc-main-bzf make drc-main LEVEL=bzf
 step targets-bzf_sw make check LEVEL=bzf_sw CHECK_DB=build/bzf_sw/final.odb
 step targets-bzf make check LEVEL=bzf CHECK_DB=build/bzf/final.odb
 step power-sources python3 scripts/check_sources.py signoff/bzf.toml build/bzf/power_sources.txt
@@ -27,5 +25,11 @@ step scan-shift make scan-shift
 step four-state make sim-fourstate
 step isolation make sim-isolation
 step upf-check make upf-check
+
+step drc-main-bzf make drc-main LEVEL=bzf
+
+# the top's sign-off takes hours for its DRC of the whole die, so the
+# project's own checks come first
+step signoff-bzf verdict "$ACCEPTED" build/signoff_logs/bzf.log signoff run signoff/bzf.toml
 
 summary
