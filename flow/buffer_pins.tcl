@@ -31,13 +31,11 @@ proc eco_buffer {cell net loads x y} {
   set index [incr ::eco_index]
   insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list [to_um $x] [to_um $y]] \
     -buffer_name ${::eco_prefix}_$index -net_name ${::eco_prefix}_net_$index
-  lappend ::eco_buffers ${::eco_prefix}_$index
 }
 
 proc buffer_violators {prefix} {
   set ::eco_prefix $prefix
   set ::eco_index 0
-  set ::eco_buffers {}
   set at_pin 0
   set at_driver 0
   set near [near_limits]

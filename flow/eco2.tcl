@@ -20,14 +20,23 @@ report_stage eco2_before
 
 set near [near_limits]
 if {[dict size $near]} {
+  remove_fillers
+  set before [dict create]
   foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set before [$inst getName] 1
+  }
+  global_route -start_incremental
+  buffer_violators eco2_buffer
+
+  # only the new buffers move
+  set added {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
-  remove_fillers
-  global_route -start_incremental
-  buffer_violators eco2_buffer
   detailed_placement
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
@@ -36,8 +45,8 @@ if {[dict size $near]} {
   }
 
   set touched {}
-  foreach name $::eco_buffers {
-    foreach iterm [[[block] findInst $name] getITerms] {
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched} {
         lappend touched $net
@@ -49,7 +58,7 @@ if {[dict size $near]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco2: [llength $::eco_buffers] buffers, [llength $touched] nets routed again"
+  puts "eco2: [llength $added] buffers, [llength $touched] nets routed again"
   global_connect
   global_route -end_incremental
   detailed_route -output_drc $out/eco2.drc.rpt -verbose 1
