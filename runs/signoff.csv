@@ -18,15 +18,15 @@ bzf,wire_length_um,217595
 bzf_sw,bench_pri_cycles,2005
 bzf_sw,bench_steady_from_ns,511352
 bzf_sw,bench_steady_to_ns,687930
-bzf_sw,cell_area_um2,688802
+bzf_sw,cell_area_um2,687993
 bzf_sw,core_area_um2,3.66001e+06
 bzf_sw,die_area_um2,3.66001e+06
 bzf_sw,excepted_endpoints,0
 bzf_sw,exceptions,2
-bzf_sw,hold_slack_ns,0.033151
+bzf_sw,hold_slack_ns,0.044693
 bzf_sw,period_ns,8.6956
-bzf_sw,power_mw,27.5994
-bzf_sw,setup_slack_ns,0.421852
+bzf_sw,power_mw,27.4899
+bzf_sw,setup_slack_ns,0.315253
 bzf_sw,synth_cells,79790
 bzf_sw,timed_endpoints,17758
-bzf_sw,wire_length_um,2.4772e+06
+bzf_sw,wire_length_um,2.57069e+06
