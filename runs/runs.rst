@@ -344,6 +344,26 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (router); stand-in only
      - 3,726,994
      - :doc:`21_closure`
+   * - 33
+     - bzf_sw
+     - release run: pins in bus order, second ECO round, GDS, sign-off PASS
+     - +0.087 (flow); +0.315 (sign-off)
+     - 0
+     - +0.033 (flow); +0.045 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 2,316,061
+     - :doc:`22_release_run`
+   * - 34
+     - bzf
+     - release run: GDS on run 33's views, sign-off of every check but DRC passes
+     - +0.344 (flow); +0.328 (sign-off)
+     - 0
+     - +0.071 (flow); +0.081 (sign-off)
+     - 0
+     - 0 (router); sign-off's DRC not ended
+     - 3,725,869
+     - :doc:`22_release_run`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.

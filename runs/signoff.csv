@@ -2,19 +2,19 @@ name,figure,value
 bzf,bench_pri_cycles,2005
 bzf,bench_steady_from_ns,511352
 bzf,bench_steady_to_ns,687930
-bzf,cell_area_um2,65029.9
+bzf,cell_area_um2,65875.4
 bzf,core_area_um2,4.42594e+06
 bzf,die_area_um2,4.53514e+06
 bzf,excepted_endpoints,16
 bzf,exceptions,11
-bzf,hold_slack_ns,0.063493
+bzf,hold_slack_ns,0.081019
 bzf,max_delays_ns,26.0868
 bzf,period_ns,8.6956
-bzf,power_mw,18.5358
-bzf,setup_slack_ns,0.245743
+bzf,power_mw,33.3004
+bzf,setup_slack_ns,0.328152
 bzf,synth_cells,1958
 bzf,timed_endpoints,4683
-bzf,wire_length_um,217595
+bzf,wire_length_um,225536
 bzf_sw,bench_pri_cycles,2005
 bzf_sw,bench_steady_from_ns,511352
 bzf_sw,bench_steady_to_ns,687930

@@ -11,13 +11,12 @@ switched partition on VDD_SW and an always-on top level on VDD.
 
 ![Routed partition bzf_sw](doc/images/bzf_sw_routed.png)
 
-The design is not signed off. Both levels are routed to GDS (partition run
-31, top run 32 in runs/runs.rst, both built from commit cb7b8ad). The
-partition's sign-off run fails on one check only: one memory input pin whose
-slew is 1.2% over its limit. The top's run, without its DRC, passes every
-check but levels, which waits on the partition. The top's sign-off DRC
-cannot finish on this machine (a 'tool:' row). The misses stand in
-signoff/pending and under Status.
+The design is not signed off. Both levels are routed to GDS by `make
+signoff` from a clean checkout (partition run 33, top run 34 in
+runs/runs.rst, commit 9a19933 with the ECO fix of commit eb30bef). The
+partition gives SIGNOFF PASS. Every check of the top passes but DRC, whose
+sign-off run of the whole die did not end in the session of these runs
+(a 'tool:' row). The misses stand in signoff/pending and under Status.
 
 RTL freeze: commit 5dfc38a is the RTL of these layouts, and no RTL change
 has been made since. A later RTL change needs a reason from a report, a
@@ -30,24 +29,23 @@ review or a failing test.
 | pri_cycles, five lanes | at most 2,300 | 2,005 | bench run workload, `signoff --only bench` |
 | range-stream latency | 6 core cycles, every gate and power state | 6 | bench run latency |
 | cells | about 31,000 (estimate) | 40,599 logic cells from synthesis (38,744 partition, 1,855 top), with scan, tree, repair, ties, diodes and port buffers added in layout | runs/01_first_synthesis.rst |
-| standard-cell and macro area | | cells 0.756 mm2 (partition 0.689, top 0.067), memories 1.628 mm2 | sign-off, runs 31 and 32 |
-| utilization | 54% | 53.8% | flow/check_placed.tcl, run 25; outline unchanged since |
-| outline | 3:2, die at most 4,540,000 um2 | die 2,608.20 x 1,738.80 um (4,535,138 um2, ratio 1.5000), core 2,579.04 x 1,716.12 um; partition 2,420.64 x 1,512.00 um | sign-off goals, run 32 |
-| timing, every mode and corner | met | partition (sign-off, run 31): setup +0.422 ns, hold +0.033 ns; top (sign-off, run 32, partition by its views): setup +0.256 ns, hold +0.079 ns; flat, both levels' netlists, the partition on sign-off's extraction and the top on the flow's (an estimate): setup +0.158 ns, hold +0.014 ns | signoff; make flat |
+| standard-cell and macro area | | cells 0.754 mm2 (partition 0.688, top 0.066), memories 1.628 mm2 | sign-off, runs 33 and 34 |
+| utilization | 54% | 53.8% | flow/check_placed.tcl on the final database, run 34 |
+| outline | 3:2, die at most 4,540,000 um2 | die 2,608.20 x 1,738.80 um (4,535,138 um2, ratio 1.5000), core 2,579.04 x 1,716.12 um; partition 2,420.64 x 1,512.00 um | sign-off goals, run 34 |
+| timing, every mode and corner | met | partition (sign-off, run 33): setup +0.315 ns, hold +0.045 ns; top (sign-off, run 34, partition by its views): setup +0.328 ns, hold +0.081 ns; flat, both levels' netlists on sign-off's extraction: setup +0.052 ns, hold +0.021 ns | signoff; make flat |
 | coverage | 90% of lines and branches | 97.8% lines, 96.5% branches | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 16 of 20 control; partition 29 of 30, 19 of 20 control with the partition's own bench (28 and 17 with the top's bench alone, which binds at a release) | `signoff --only mutants`, runs/20_mutant_tests.rst |
-| static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power | at 1.25 times the sustained workload (partition 35.1 mW, whole block 42.6 mW, typical corner): partition VDD_SW 0.191%, VSS 0.227% (limit 0.625%); top VDD 1.198%, VDD_SW 0.024%, VSS 0.472% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make ir, make ir-maps (runs 31 and 32); signoff ir |
+| static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power | at 1.25 times the sustained workload (partition 34.9 mW, whole block 42.3 mW, typical corner): partition VDD_SW 0.524%, VSS 0.247% (limit 0.625%); top VDD 1.070%, VDD_SW 0.024%, VSS 0.421% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make ir, make ir-maps (runs 33 and 34); signoff ir |
 | scan chains | eight, by location, balanced | 621 to 622 flops in chains 0 to 5, 471 and 111 in chains 6 and 7; all eight shift through the final netlists | make scan-shift |
 | isolation | no output or always-on flop unknown, first PRI after reload matches the model | passes on the final netlists, two off periods | make sim-isolation |
-| sign-off, three top modes and two partition modes | SIGNOFF PASS | not signed off: partition OPEN (one pin 1.2% over its slew limit), top FAIL only on a stale pending row, with one pin 5% over 300 fF and levels open; top DRC not finished by sign-off | signoff/pending |
+| sign-off, three top modes and two partition modes | SIGNOFF PASS | not signed off: partition PASS (run 33); top, every check but DRC passes (run 34), DRC not ended | signoff/pending |
 
 Placement and flow figures rest on the flow's own extraction, scaled by 11%
 for the slow and fast corners; sign-off extracts afresh. The IR figures use
 the typical corner, the workload's own activity from a gate-level run of the
 bench on each final netlist, and each instance's power scaled by 1.25. The
-maps in doc/images state that condition. The partition's sign-off run 31 is
-on record in runs/signoff.csv; the top's run 32 was made without --record,
-and its figures here are from its log.
+maps in doc/images state that condition. The sign-off figures of runs 33
+and 34 are on record in runs/signoff.csv.
 
 ## Layout of the repository
 
@@ -76,7 +74,7 @@ on the path, with the IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model check, bench, coverage and mutants of both levels, the partition through placement, early sign-off of both levels and the floorplan and scan target check on the placed partition |
 | `make synth` | netlists of both levels in build/ |
-| `make layout` | both levels to GDS: scan, floorplan, grid, placement with chains stitched by location, clock tree, global and detailed routing, ECO, netlists, parasitics of each corner, GDS; the partition's views (LEF, Liberty of each corner, one corner a session) between them |
+| `make layout` | both levels to GDS: scan, floorplan, grid, placement with chains stitched by location, clock tree, global and detailed routing, ECO and a second ECO round on the ECO's own routing, netlists, parasitics of each corner, GDS; the partition's views (LEF, Liberty of each corner, one corner a session) between them |
 | `make signoff` | `make layout`, then the sign-off command on both levels and the project's own checks (scripts/signoff.sh) |
 | `make scan-shift`, `make sim-fourstate`, `make sim-isolation` | the netlist simulations: every chain shifted, four-state reset, the partition switched off and on with its state unknown |
 | `make flat` | timing of both final netlists and parasitics in one sta session per mode and corner |
@@ -90,55 +88,50 @@ on the path, with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Status
 
-Both levels are routed to GDS and have a sign-off run in every mode (func
-and shift, func_on, func_off and shift) at the slow, typical and fast
-corners: partition run 31 (on record in runs/signoff.csv) and top run 32.
-Every miss stands in signoff/pending with its figure and cause:
+Both levels were built by `make signoff` from a clean checkout of commit
+9a19933 with build/ empty (runs 33 and 34, runs/22_release_run.rst). The
+run stopped once, in the second ECO round, and was resumed there after the
+fix of commit eb30bef. The partition's sign-off gives SIGNOFF PASS in func
+and shift at the slow, typical and fast corners. The top's sign-off of
+every check but DRC passes in func_on, func_off and shift, levels included.
+Release 1.0 is not declared, because the top has no whole sign-off run.
 
-- partition: `g_lane[1].u_lane.u_samp.u_macro/A_DIN[18]` at 0.6023 ns
-  against its 0.5952 ns slew limit. Every other check passes, DRC, LVS,
-  IR and clocks among them. Run 24 had 16 pins over slew or capacitance.
-- top: `place1387/X` at 315.6 fF against 300 fF, and levels, which waits on
-  the partition. LVS passes; the run's one failed line is a pending row
-  that the run had already outlived.
-- top DRC: sign-off counts the top's own 3,297 instances, under its 10,000
-  cell bar, and so runs the kit's extra rules on the whole die. On run 25's
-  GDS, with `patience = 6` and the machine otherwise idle, its wells, front
-  end and back end decks passed, and the extra deck was killed by the kernel
-  at 31.4 GB after two hours (runs/21_closure.rst). This is listed as a fault
-  of the command ('tool:' in signoff/pending). `make drc-main LEVEL=bzf`
-  (scripts/drc_main.py), which runs the kit's main rules on the top's GDS
-  and leaves out markers inside the kit's memories, stands in. It fails on
-  its `--broken` layout and passes on run 25's GDS. It was not run to its end
-  on run 32's GDS in this session.
+Open, in signoff/pending:
+
+- top DRC: sign-off counts the top's own instances, under its 10,000 cell
+  bar, and so runs the kit's extra rules on the whole die (a 'tool:' row).
+  Its run on run 34's GDS (`--only drc -j 2`) had passed the wells deck
+  after 28 minutes and had its extra deck at 22 GB after one hour when
+  this was written. `make drc-main LEVEL=bzf` stands in. It fails on its
+  `--broken` layout and passed on run 25's GDS. It was not run on run 34's
+  GDS.
 - upf-check: OpenROAD's UPF reader refuses power/bzf.upf (`make
-  upf-check`); no tool here reads the power intent.
+  upf-check`), so no tool here reads the power intent.
 
-The slew and capacitance misses share one cause. The wire estimate is now
-fitted to the extraction (flow/rc.tcl, `make rc-fit`), design-rule repair at
-global route keeps 30% below the limits, and the ECO buffers each pin within
-5% of a limit on the routed database's extraction. The ECO then routes every
-net again, which moves a few nets from under 95% of a limit to just over it.
-A check after the ECO's own routing is the next step (runs/21_closure.rst).
+The project's own checks pass on runs 33 and 34: the scan shift simulation
+through all eight chains, the four-state reset simulation, the isolation
+simulation (two off periods, 80,884 beats compared, no always-on flop
+unknown), flat timing of both levels in every mode and corner, the IR at
+the specification's condition on every rail of both levels, the taps held
+to sign-off's power sources, the placed-design check (utilization, outline,
+macros, pin sides, chains, mean hop) on both final databases, and `make
+views`. Each check was seen to fail once on a bad input (runs/ and the
+scripts' options).
 
-The project's own checks on the final layouts pass: the scan shift
-simulation through all eight chains, the four-state reset simulation, the
-isolation simulation (two off periods, 80,884 beats compared, no always-on
-flop unknown), flat timing of both levels in every mode and corner, the IR
-at the specification's condition on every rail of both levels, and the taps
-held to sign-off's power sources. The placed-design check (utilization,
-outline, macros, pin sides, chains, mean hop) passes in CI; it was not run
-on the final databases of runs 31 and 32. `make views` was run on copies of
-runs 25 and 26's databases, not on runs 31 and 32. Each check was seen to
-fail once on a bad input (runs/ and the scripts' options).
-
-The design review of the partition's new pin placement (T1 to T3 in
-doc/design_review.rst) found a Metal5 track above the partition's north
-edge that lies 0.01 um from a grid via pad, unordered bus pins that lengthen
-one net of the range stream, and a pin group with no spare slot. They are
-open with their fixes.
+Review findings T1 to T3 (doc/design_review.rst) are fixed in these runs:
+routing obstructions beside the partition's supply columns at the top, and
+the partition's pins in bus order with a share of their gap by pin count.
 
 Six mutants survive: the lane clock gates held open (partition 6 and 93,
 top 109), the clamps never raised (top 93, which only the netlist isolation
 simulation shows), and two registers that processing always loads before
 use (top 96 and 104). runs/20_mutant_tests.rst gives the reasons.
+
+Known weaknesses: the partition's VDD_SW drop of 0.524% comes from three
+clock buffers placed together at a row end beside a memory, where the rest
+of the rail stays under 2 mV; the tap currents on the IR maps count current
+that passes through a tap's box as well as current into it; the worst flat
+path (+0.052 ns, inside the partition) ends on an o21ai_1 that drives
+0.125 pF with a 1.88 ns slew, so the flop's setup time is 0.66 ns, and it
+reads 0.26 ns worse than in the partition's own sign-off for a reason that
+was not found.
