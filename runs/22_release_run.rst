@@ -148,8 +148,8 @@ it and not run again.
      - 37 min
      - 5,376 ``metal1_pin_Offgrid`` markers
    * - extra rules (flat, one thread)
-     - EXTRA_TIME
-     - EXTRA_STATUS
+     - over 3 h 10 min, up to 38 GB
+     - not ended when this landed
 
 Every back-end marker lies inside a 512x64 bank (5,120) or the 256x16
 weight table (256), on the kit's own Metal1 pin shapes, 1 nm off the 5 nm

@@ -39,7 +39,7 @@ review or a failing test.
 | static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power | at 1.25 times the sustained workload (partition 34.9 mW, whole block 42.3 mW, typical corner): partition VDD_SW 0.524%, VSS 0.247% (limit 0.625%); top VDD 1.070%, VDD_SW 0.024%, VSS 0.421% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make ir, make ir-maps (runs 33 and 34); signoff ir |
 | scan chains | eight, by location, balanced | 621 to 622 flops in chains 0 to 5, 471 and 111 in chains 6 and 7; all eight shift through the final netlists | make scan-shift |
 | isolation | no output or always-on flop unknown, first PRI after reload matches the model | passes on the final netlists, two off periods | make sim-isolation |
-| sign-off, three top modes and two partition modes | SIGNOFF PASS | not signed off: partition PASS (run 33); top, every check but DRC passes (run 34), DRC fails on the kit's memory pin shapes only | signoff/pending |
+| sign-off, three top modes and two partition modes | SIGNOFF PASS | not signed off: partition PASS (run 33); top, every check but DRC passes (run 34), main DRC decks fail only on the kit's memory pin shapes, extra rules not ended | signoff/pending |
 
 Placement and flow figures rest on the flow's own extraction, scaled by 11%
 for the slow and fast corners; sign-off extracts afresh. The IR figures use
@@ -107,8 +107,9 @@ Open, in signoff/pending:
   weight table, on the kit's own Metal1 pin shapes, which lie 1 nm off the
   5 nm grid in the kit's GDS. Sign-off also counts the top's own instances,
   under its 10,000 cell bar, and so runs the kit's extra rules on the whole
-  die, flat and on one thread: EXTRA_STATUS. These decks ran as a DRC run
-  of their own (`--only drc -j 2`). `make drc-main LEVEL=bzf`, the
+  die, flat and on one thread. That deck had not ended after 3 h 10 min
+  (up to 38 GB) when this landed, so the top's DRC has no verdict on it.
+  These decks ran as a DRC run of their own (`--only drc -j 2`). `make drc-main LEVEL=bzf`, the
   stand-in, was not run on run 34's GDS, since sign-off's own main decks
   leave no marker outside the memories.
 - upf-check: OpenROAD's UPF reader refuses power/bzf.upf (`make
