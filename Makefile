@@ -240,12 +240,6 @@ scan-shift:
 flat:
 	scripts/flat_timing.sh
 
-# the kit's main DRC rules on a level's GDS, markers inside the memories
-# aside; stands in for sign-off's drc at the top (signoff/pending)
-.PHONY: drc-main
-drc-main:
-	$${PYTHON_EXE:-python3} scripts/drc_main.py $(B)/final.gds --top $(LEVEL) --out $(B)/drc_main
-
 # per-layer resistance and capacitance of the flow's estimates, fitted to a
 # routed level's extraction; RC_SAMPLE holds its grt.odb, route.odb and
 # route_typ.spef

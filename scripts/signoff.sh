@@ -26,10 +26,10 @@ step four-state make sim-fourstate
 step isolation make sim-isolation
 step upf-check make upf-check
 
-step drc-main-bzf make drc-main LEVEL=bzf
-
-# the top's sign-off takes hours for its DRC of the whole die, so the
-# project's own checks come first
+# The top's DRC and LVS take the partition as a black box only where the
+# partition's report in build/signoff/bzf_sw shows drc and lvs passed on the
+# same GDS. Run nothing on the partition while this step runs: its sign-off
+# empties that folder first, and the top then checks the partition in full.
 step signoff-bzf verdict "$ACCEPTED" build/signoff_logs/bzf.log signoff run signoff/bzf.toml
 
 summary

@@ -1,9 +1,6 @@
 include = "signoff/bzf.limits.toml"
 design = "design.json"
 
-# the extra DRC rules run over the whole die, each deck well over an hour
-patience = 6
-
 # The bus clock is divided from the core source outside the block and its
 # edges meet every second core edge, so the two share a fixed phase.
 related_clocks = [["clk_core", "clk_bus"]]
@@ -96,8 +93,3 @@ to_ns = "steady_to_ns"
 sources.VDD = [["TopMetal2", 652.05, 1687.14], ["TopMetal2", 1956.15, 1687.14], ["TopMetal2", 652.05, 23.94], ["TopMetal2", 1956.15, 23.94]]
 sources.VDD_SW = [["TopMetal2", 652.05, 1712.34], ["TopMetal2", 1956.15, 1712.34], ["TopMetal2", 652.05, 49.14], ["TopMetal2", 1956.15, 49.14]]
 sources.VSS = [["TopMetal2", 652.05, 1661.94], ["TopMetal2", 1956.15, 1661.94], ["TopMetal2", 652.05, 74.34], ["TopMetal2", 1956.15, 74.34]]
-
-# The kit's main rules only, as a release run takes them at this size; the
-# extra rules would add about an hour to every run
-[decks]
-extra_rules = false

@@ -14,10 +14,9 @@ switched partition on VDD_SW and an always-on top level on VDD.
 The design is not signed off. Both levels are routed to GDS by `make
 signoff` from a clean checkout (partition run 33, top run 34 in
 runs/runs.rst, commit 9a19933 with the ECO fix of commit eb30bef). The
-partition gives SIGNOFF PASS. Every check of the top passes but DRC, where
-sign-off checks the kit's memories inside the partition's GDS in full and
-finds the kit's own off-grid pin shapes (a 'tool:' row). The misses stand
-in signoff/pending and under Status.
+partition gives SIGNOFF PASS. Every check of the top passes, DRC in a run
+of its own (run 35), but the top has no whole sign-off run yet. The misses
+stand in signoff/pending and under Status.
 
 RTL freeze: commit 5dfc38a is the RTL of these layouts, and no RTL change
 has been made since. A later RTL change needs a reason from a report, a
@@ -39,7 +38,7 @@ review or a failing test.
 | static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power | at 1.25 times the sustained workload (partition 34.9 mW, whole block 42.3 mW, typical corner): partition VDD_SW 0.524%, VSS 0.247% (limit 0.625%); top VDD 1.070%, VDD_SW 0.024%, VSS 0.421% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make ir, make ir-maps (runs 33 and 34); signoff ir |
 | scan chains | eight, by location, balanced | 621 to 622 flops in chains 0 to 5, 471 and 111 in chains 6 and 7; all eight shift through the final netlists | make scan-shift |
 | isolation | no output or always-on flop unknown, first PRI after reload matches the model | passes on the final netlists, two off periods | make sim-isolation |
-| sign-off, three top modes and two partition modes | SIGNOFF PASS | not signed off: partition PASS (run 33); top, every check but DRC passes (run 34), main DRC decks fail only on the kit's memory pin shapes, extra rules not ended | signoff/pending |
+| sign-off, three top modes and two partition modes | SIGNOFF PASS | not signed off: partition PASS (run 33); top, every check passes (run 34, DRC in run 35), in two runs | signoff/pending |
 
 Placement and flow figures rest on the flow's own extraction, scaled by 11%
 for the slow and fast corners; sign-off extracts afresh. The IR figures use
@@ -79,7 +78,6 @@ on the path, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | `make layout`, then the sign-off command on both levels and the project's own checks (scripts/signoff.sh) |
 | `make scan-shift`, `make sim-fourstate`, `make sim-isolation` | the netlist simulations: every chain shifted, four-state reset, the partition switched off and on with its state unknown |
 | `make flat` | timing of both final netlists and parasitics in one sta session per mode and corner |
-| `make drc-main LEVEL=bzf` | the kit's main DRC rules on the level's GDS, markers inside the memories aside (stands in for sign-off's DRC at the top) |
 | `make ir LEVEL=...`, `make ir-maps` | static drop of each rail at 1.25 times the sustained workload's power, with its activity from a gate-level run of the bench, and the maps of each rail |
 | `make views` | hand-off views of each level in build/LEVEL/views: GDS, LEF, netlists, Liberty and SPEF of each corner, a standalone SDC of every mode and corner, and a README.rst that marks the slow and fast SPEF, and the views made from them, as estimates |
 | `make upf-check` | power/bzf.upf read by OpenROAD's UPF commands, statement by statement |
@@ -99,19 +97,6 @@ Release 1.0 is not declared, because the top has no whole sign-off run.
 
 Open, in signoff/pending:
 
-- top DRC (a 'tool:' row): at the top, sign-off checks the kit's memories
-  inside the partition's GDS in full, although the partition's own
-  sign-off replaces the same cells by black boxes. On run 34's GDS its
-  wells and front-end decks find nothing, and its back-end deck reports
-  5,376 `metal1_pin_Offgrid` markers, every one inside a 512x64 bank or the
-  weight table, on the kit's own Metal1 pin shapes, which lie 1 nm off the
-  5 nm grid in the kit's GDS. Sign-off also counts the top's own instances,
-  under its 10,000 cell bar, and so runs the kit's extra rules on the whole
-  die, flat and on one thread. That deck had not ended after 3 h 10 min
-  (up to 38 GB) when this landed, so the top's DRC has no verdict on it.
-  These decks ran as a DRC run of their own (`--only drc -j 2`). `make drc-main LEVEL=bzf`, the
-  stand-in, was not run on run 34's GDS, since sign-off's own main decks
-  leave no marker outside the memories.
 - upf-check: OpenROAD's UPF reader refuses power/bzf.upf (`make
   upf-check`), so no tool here reads the power intent.
 
