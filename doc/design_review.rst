@@ -148,8 +148,9 @@ no part in that change. Their fixes are in the flow from commit 9a19933 on.
      - routing obstructions 1 um deep outside the partition's north and
        south edges over each of its supply columns, found from the
        partition's TopMetal1 pins, at the top's grid stage
-     - sign-off's wells, front-end and back-end DRC decks on the merged top
-       GDS of run 34, no marker outside the kit's memories
+     - sign-off's DRC of the top (run 35 and the release run), with the
+       partition as a black box whose metal near the top's shapes is kept,
+       so that spacing to it is checked
    * - T2
      - Without group order the pin placer orders each partition group by
        itself: ``xf_c_i[0]`` stands 175 um from ``xf_c_i[1]``, and the sample

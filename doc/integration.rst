@@ -336,12 +336,15 @@ and control outputs stand in the strip and those of the scan outputs in the
 south channel. The partition's inputs need no clamp, because they drive only
 cells that are off.
 
-The UPF has not yet been read into OpenROAD against the final netlist. The
-clamp placement and the supply of each cell are judged instead by the
-isolation simulation, which switches the partition off and on with its state
-forced unknown while clamped and finds no output or always-on register
-unknown, and by the LVS of each level, which checks the supply connection of
-every cell against the netlist with supply connections.
+No tool here reads the UPF. OpenROAD's UPF reader in this build refuses
+``upf_version``, every supply port, net, set and power state, and the
+standard options of ``create_power_domain`` and ``set_isolation`` (``make
+upf-check`` prints each statement that it refuses). The clamp placement and
+the supply of each cell are judged instead by the isolation simulation,
+which switches the partition off and on with its state forced unknown while
+clamped and finds no output or always-on register unknown, and by the LVS
+of each level, which checks the supply connection of every cell against the
+netlist with supply connections.
 
 Hand-off views
 --------------
@@ -382,11 +385,26 @@ database. They are build outputs and are not kept in the repository.
      - Constraints of ``func_on``, ``func_off`` and ``shift`` at the top,
        ``func`` and ``shift`` for the partition.
 
-.. note::
+``make views`` puts each level's files in build/LEVEL/views, with a
+README.rst that lists them and marks the estimates.
 
-   File list open. ``make views`` has not yet run on both levels, so the file
-   names of the views are not given here. They are entered in this place
-   from its first complete run.
+.. list-table:: Files of each level (LEVEL is ``bzf`` or ``bzf_sw``)
+   :header-rows: 1
+
+   * - File
+     - View
+   * - LEVEL.gds, LEVEL.lef
+     - layout and abstract
+   * - LEVEL.v, LEVEL_pg.v
+     - netlist, and netlist with supply connections
+   * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - timing models
+   * - LEVEL_slow.spef, LEVEL_typ.spef, LEVEL_fast.spef
+     - parasitics
+   * - LEVEL_MODE_CORNER.sdc
+     - constraints of each mode (``func_on``, ``func_off`` and ``shift`` at
+       the top, ``func`` and ``shift`` in the partition) at the corners
+       ``slow``, ``typ`` and ``fast``
 
 The timing models are written one corner a session, because with both
 corners loaded the fast model takes the slow clock-to-output and hides hold
@@ -443,25 +461,17 @@ eight chains of the final netlists.
 Not checked
 -----------
 
-The block is not signed off, and these items were not run or did not pass.
+These items were not run, or are judged only in part.
 
-* The top's sign-off DRC was not run, because its extra rule decks ran out of
-  memory and time on the whole die. The kit's main rules, run on the top's
-  GDS of run 25 in its place, report 4,472 ``metal1_pin_Offgrid`` markers
-  outside the memories, which have not yet been read. The partition's
-  sign-off DRC is clean.
-* The partition misses the slow slew limit at 11 pins and 300 fF at 5 pins
-  (run 24), and the top misses 300 fF at 10 pins (run 25).
-* The top's LVS passes every item but the one that needs the partition
-  signed off.
-* The UPF has not been read by any tool against the netlist (section Power
-  intent).
-* The hand-off views have not yet been written by ``make views``, and the
-  slow and fast SPEF, timing models and SDC are estimates.
-* The flow's own drop at each tap, with the tool's default activity at 11
-  times the workload's power, puts the partition's VSS at 0.85% against its
-  0.5%. Sign-off's analysis at the workload's power passes.
-* Only static drop was analysed. Dynamic drop was not.
+* No tool here reads the UPF (section Power intent).
+* Sign-off's DRC and LVS take the kit's SRAMs as the kit's own and check
+  only their pins and the metal around them. The top takes the partition
+  the same way, because the partition's own sign-off passed on the same
+  GDS.
+* The kit's density rules were not run. Metal fill is left to the chip.
+* The slow and fast SPEF of the views, and the timing models and SDC made
+  with them, are estimates (section Hand-off views).
+* Only static drop was analysed, not dynamic drop.
 * Chip-level timing with the block's models and the chip's clock tree has
-  not been run. Flat timing of both levels' netlists and parasitics passes in
-  every mode and corner.
+  not been run. Flat timing of both levels' netlists, on sign-off's
+  extraction, passes in every mode and corner.

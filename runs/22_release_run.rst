@@ -157,8 +157,11 @@ grid. The kit's GDS of the 512x64 memory alone has 795 such shapes. The
 partition's sign-off puts black boxes in place of the kit's memories before
 its decks run (no memory cell is left in its ``checked.gds``), while the
 top's ``checked.gds`` holds the partition's GDS with every memory cell in
-full. This is a fault of the command, and the 'tool:' row of the top's DRC
-now carries it. The memory pin shapes are the kit's and were not changed.
+full. This was taken for a fault of the command, and a 'tool:' row carried
+it. Run 35 (:doc:`23_top_drc`) found the true cause: this DRC run started
+while the partition's sign-off was emptying its folder, so no passing report
+of the partition was there to black-box it. The memory pin shapes are the
+kit's and were not changed.
 
 The worst flat path is inside the partition (lane 3's ``result_m_q[11]``,
 +0.052 ns), where the partition's own sign-off has +0.315 ns at worst. Its

@@ -364,6 +364,16 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (router); sign-off's DRC not ended
      - 3,725,869
      - :doc:`22_release_run`
+   * - 35
+     - bzf
+     - sign-off on run 34's layout, DRC with the partition as a black box; SIGNOFF PASS
+     - +0.328 (sign-off)
+     - 0
+     - +0.081 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,725,869
+     - :doc:`23_top_drc`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.
