@@ -7,11 +7,11 @@ bzf,core_area_um2,4.42594e+06
 bzf,die_area_um2,4.53514e+06
 bzf,excepted_endpoints,16
 bzf,exceptions,11
-bzf,hold_slack_ns,0.081019
+bzf,hold_slack_ns,0.072599
 bzf,max_delays_ns,26.0868
 bzf,period_ns,8.6956
-bzf,power_mw,33.3004
-bzf,setup_slack_ns,0.328152
+bzf,power_mw,33.3434
+bzf,setup_slack_ns,0.270222
 bzf,synth_cells,1958
 bzf,timed_endpoints,4683
 bzf,wire_length_um,225536
@@ -23,10 +23,10 @@ bzf_sw,core_area_um2,3.66001e+06
 bzf_sw,die_area_um2,3.66001e+06
 bzf_sw,excepted_endpoints,0
 bzf_sw,exceptions,2
-bzf_sw,hold_slack_ns,0.044693
+bzf_sw,hold_slack_ns,0.020755
 bzf_sw,period_ns,8.6956
-bzf_sw,power_mw,27.4899
-bzf_sw,setup_slack_ns,0.315253
+bzf_sw,power_mw,27.9805
+bzf_sw,setup_slack_ns,0.051782
 bzf_sw,synth_cells,79790
 bzf_sw,timed_endpoints,17758
 bzf_sw,wire_length_um,2.57069e+06

@@ -93,3 +93,18 @@ to_ns = "steady_to_ns"
 sources.VDD = [["TopMetal2", 652.05, 1687.14], ["TopMetal2", 1956.15, 1687.14], ["TopMetal2", 652.05, 23.94], ["TopMetal2", 1956.15, 23.94]]
 sources.VDD_SW = [["TopMetal2", 652.05, 1712.34], ["TopMetal2", 1956.15, 1712.34], ["TopMetal2", 652.05, 49.14], ["TopMetal2", 1956.15, 49.14]]
 sources.VSS = [["TopMetal2", 652.05, 1661.94], ["TopMetal2", 1956.15, 1661.94], ["TopMetal2", 652.05, 74.34], ["TopMetal2", 1956.15, 74.34]]
+
+# The cell library that the flow reads, the kit's revision 0.1.4. The
+# default here would be the flow platform's copy, revision 0.1.3, which
+# times the partition's worst path 0.26 ns faster.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]

@@ -89,3 +89,18 @@ to_ns = "steady_to_ns"
 # extra rules would add about an hour to every run
 [decks]
 extra_rules = false
+
+# The cell library that the flow reads, the kit's revision 0.1.4. The
+# default here would be the flow platform's copy, revision 0.1.3, which
+# times the partition's worst path 0.26 ns faster.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
