@@ -374,6 +374,16 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (sign-off)
      - 3,725,869
      - :doc:`23_top_drc`
+   * - 36
+     - both
+     - sign-off timing, power and IR on run 34's layout with the kit's cell library, revision 0.1.4
+     - +0.052 (partition), +0.270 (top)
+     - 0
+     - +0.021 (partition), +0.073 (top)
+     - 0
+     - not run
+     - 3,725,869
+     - :doc:`24_cell_library`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.
