@@ -148,7 +148,7 @@ no part in that change. Their fixes are in the flow from commit 9a19933 on.
      - routing obstructions 1 um deep outside the partition's north and
        south edges over each of its supply columns, found from the
        partition's TopMetal1 pins, at the top's grid stage
-     - sign-off's DRC of the top (run 35 and the release run), with the
+     - sign-off's DRC of the top (runs 35 and 38), with the
        partition as a black box whose metal near the top's shapes is kept,
        so that spacing to it is checked
    * - T2

@@ -291,7 +291,7 @@ Two stand on the rail's northmost TopMetal2 strap and two on its southmost,
 a quarter of the die width in from the west and the east edge. Each tap is
 20 µm long along the strap and as wide as the strap (10 µm). The chip's grid
 must connect to all twelve. The positions below are those that the grid
-script placed in the floorplan of run 25.
+script placed in the floorplan of release 1.0 (run 38).
 
 .. list-table:: Supply taps (µm, centre of each tap)
    :header-rows: 1
@@ -317,7 +317,8 @@ taps to the partition's pins and the top's cells, and the partition 0.5%
 (6.0 mV), from its pins to its cells and SRAMs. Plan, section Power grid,
 derives the split. The budget counts from the taps, so the chip's own drop up
 to them comes on top. Sign-off's static IR analysis at the workload's power
-passes on every rail of both levels (runs 24 and 25).
+passes on every rail of both levels (runs 37 and 38), and so does the
+project's own analysis at 1.25 times that power.
 
 Power intent
 ------------
@@ -434,7 +435,7 @@ The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 shift to after the last capture, and VDD_SW must be on. Both clocks shift at
 25 MHz with ``scan_en`` high.
 
-.. list-table:: Chains of the final netlists (runs 24 and 25)
+.. list-table:: Chains of the final netlists (runs 37 and 38)
    :header-rows: 1
 
    * - Chains

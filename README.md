@@ -11,12 +11,11 @@ switched partition on VDD_SW and an always-on top level on VDD.
 
 ![Routed partition bzf_sw](doc/images/bzf_sw_routed.png)
 
-The design is not signed off. Both levels are routed to GDS by `make
-signoff` from a clean checkout (partition run 33, top run 34 in
-runs/runs.rst, commit 9a19933 with the ECO fix of commit eb30bef). The
-partition gives SIGNOFF PASS. Every check of the top passes, DRC in a run
-of its own (run 35), but the top has no whole sign-off run yet. The misses
-stand in signoff/pending and under Status.
+Release 1.0 is commit bbcff6b. One `make signoff` from a clean checkout
+of it, with build/ empty, gives SIGNOFF PASS for the partition and the top
+in every mode (runs 37 and 38 in runs/runs.rst), and the project's own
+checks pass. One project check stays open: no tool here reads the UPF
+(signoff/pending).
 
 RTL freeze: commit 5dfc38a is the RTL of these layouts, and no RTL change
 has been made since. A later RTL change needs a reason from a report, a
@@ -29,23 +28,25 @@ review or a failing test.
 | pri_cycles, five lanes | at most 2,300 | 2,005 | bench run workload, `signoff --only bench` |
 | range-stream latency | 6 core cycles, every gate and power state | 6 | bench run latency |
 | cells | about 31,000 (estimate) | 40,599 logic cells from synthesis (38,744 partition, 1,855 top), with scan, tree, repair, ties, diodes and port buffers added in layout | runs/01_first_synthesis.rst |
-| standard-cell and macro area | | cells 0.754 mm2 (partition 0.688, top 0.066), memories 1.628 mm2 | sign-off, runs 33 and 34 |
-| utilization | 54% | 53.8% | flow/check_placed.tcl on the final database, run 34 |
-| outline | 3:2, die at most 4,540,000 um2 | die 2,608.20 x 1,738.80 um (4,535,138 um2, ratio 1.5000), core 2,579.04 x 1,716.12 um; partition 2,420.64 x 1,512.00 um | sign-off goals, run 34 |
-| timing, every mode and corner | met | partition (sign-off, run 33): setup +0.315 ns, hold +0.045 ns; top (sign-off, run 34, partition by its views): setup +0.328 ns, hold +0.081 ns; flat, both levels' netlists on sign-off's extraction: setup +0.052 ns, hold +0.021 ns | signoff; make flat |
-| coverage | 90% of lines and branches | 97.8% lines, 96.5% branches | `signoff --only coverage` |
+| standard-cell and macro area | | cells 0.754 mm2 (partition 0.688, top 0.066), memories 1.628 mm2 | sign-off, runs 37 and 38 |
+| utilization | 54% | 53.8% | flow/check_placed.tcl on the final database, run 38 |
+| outline | 3:2, die at most 4,540,000 um2 | die 2,608.20 x 1,738.80 um (4,535,138 um2, ratio 1.5000), core 2,579.04 x 1,716.12 um; partition 2,420.64 x 1,512.00 um | sign-off goals, run 38 |
+| timing, every mode and corner | met | partition (sign-off, run 37): setup +0.052 ns, hold +0.021 ns; top (sign-off, run 38, partition by its views): setup +0.270 ns, hold +0.073 ns; flat, both levels' netlists on sign-off's extraction: setup +0.052 ns, hold +0.021 ns | signoff; make flat |
+| coverage | 90% of lines and branches | top 97.8% lines, 96.5% branches; partition 93.1% lines, 95.1% branches | `signoff --only coverage`, runs 37 and 38 |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 16 of 20 control; partition 29 of 30, 19 of 20 control with the partition's own bench (28 and 17 with the top's bench alone, which binds at a release) | `signoff --only mutants`, runs/20_mutant_tests.rst |
-| static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power | at 1.25 times the sustained workload (partition 34.9 mW, whole block 42.3 mW, typical corner): partition VDD_SW 0.524%, VSS 0.247% (limit 0.625%); top VDD 1.070%, VDD_SW 0.024%, VSS 0.421% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make ir, make ir-maps (runs 33 and 34); signoff ir |
-| scan chains | eight, by location, balanced | 621 to 622 flops in chains 0 to 5, 471 and 111 in chains 6 and 7; all eight shift through the final netlists | make scan-shift |
-| isolation | no output or always-on flop unknown, first PRI after reload matches the model | passes on the final netlists, two off periods | make sim-isolation |
-| sign-off, three top modes and two partition modes | SIGNOFF PASS | not signed off: partition PASS (run 33); top, every check passes (run 34, DRC in run 35), in two runs | signoff/pending |
+| static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power | at 1.25 times the sustained workload (partition 34.9 mW, whole block 42.3 mW, typical corner): partition VDD_SW 0.524%, VSS 0.247% (limit 0.625%); top VDD 1.070%, VDD_SW 0.024%, VSS 0.421% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make ir, make ir-maps (runs 37 and 38); signoff ir |
+| scan chains | eight, by location, balanced | 621 to 622 flops in chains 0 to 5, 471 and 111 in chains 6 and 7; all eight shift through the final netlists | make scan-shift, runs 37 and 38 |
+| isolation | no output or always-on flop unknown, first PRI after reload matches the model | passes on the final netlists, two off periods, 80,884 beats compared | make sim-isolation, runs 37 and 38 |
+| sign-off, three top modes and two partition modes | SIGNOFF PASS | SIGNOFF PASS at both levels in one run (runs 37 and 38) | runs/25_release_1_0.rst |
 
 Placement and flow figures rest on the flow's own extraction, scaled by 11%
 for the slow and fast corners; sign-off extracts afresh. The IR figures use
 the typical corner, the workload's own activity from a gate-level run of the
 bench on each final netlist, and each instance's power scaled by 1.25. The
-maps in doc/images state that condition. The sign-off figures of runs 33
-and 34 are on record in runs/signoff.csv.
+maps in doc/images state that condition. The sign-off figures of runs 37
+and 38 are on record in runs/signoff.csv. Sign-off reads the kit's cell
+library of revision 0.1.4, which the flow implements with
+(runs/24_cell_library.rst).
 
 ## Layout of the repository
 
@@ -87,43 +88,43 @@ on the path, with the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Status
 
-Both levels were built by `make signoff` from a clean checkout of commit
-9a19933 with build/ empty (runs 33 and 34, runs/22_release_run.rst). The
-run stopped once, in the second ECO round, and was resumed there after the
-fix of commit eb30bef. The partition's sign-off gives SIGNOFF PASS in func
-and shift at the slow, typical and fast corners. The top's sign-off of
-every check but DRC passes in func_on, func_off and shift, levels included.
-Release 1.0 is not declared, because the top has no whole sign-off run.
+Release 1.0 is commit bbcff6b, signed off by `make signoff` from a clean
+checkout with build/ empty (runs 37 and 38, runs/25_release_1_0.rst). The
+run took 107 minutes at eight threads. The partition's sign-off gives
+SIGNOFF PASS in func and shift, and the top's in func_on, func_off and
+shift, each at the slow, typical and fast corners, DRC and LVS included.
+The project's own checks pass: the scan shift simulation through all eight
+chains, the four-state reset simulation, the isolation simulation (two off
+periods, 80,884 beats compared, no always-on flop unknown), flat timing of
+both levels in every mode and corner, the IR at the specification's
+condition on every rail of both levels, the taps held to sign-off's power
+sources, the placed-design check (utilization, outline, macros, pin sides,
+chains, mean hop) on both final databases, and `make views`. Each check was
+seen to fail once on a bad input (runs/ and the scripts' options).
 
 Open, in signoff/pending:
 
 - upf-check: OpenROAD's UPF reader refuses power/bzf.upf (`make
-  upf-check`), so no tool here reads the power intent.
+  upf-check`), so no tool here reads the power intent. The isolation
+  simulation and the LVS of each level judge the clamps and the supply of
+  each cell.
 
-The project's own checks pass on runs 33 and 34: the scan shift simulation
-through all eight chains, the four-state reset simulation, the isolation
-simulation (two off periods, 80,884 beats compared, no always-on flop
-unknown), flat timing of both levels in every mode and corner, the IR at
-the specification's condition on every rail of both levels, the taps held
-to sign-off's power sources, the placed-design check (utilization, outline,
-macros, pin sides, chains, mean hop) on both final databases, and `make
-views`. Each check was seen to fail once on a bad input (runs/ and the
-scripts' options).
-
-Review findings T1 to T3 (doc/design_review.rst) are fixed in these runs:
-routing obstructions beside the partition's supply columns at the top, and
-the partition's pins in bus order with a share of their gap by pin count.
+Not checked: the kit's density rules, dynamic IR drop, and chip-level
+timing with the chip's clock tree (doc/integration.rst, section Not
+checked). Flat timing inside `make signoff` runs before the top's
+sign-off, so it reads the flow's extraction of the top. It was run again
+after it on sign-off's extraction of both levels, with the same worst
+figures.
 
 Six mutants survive: the lane clock gates held open (partition 6 and 93,
 top 109), the clamps never raised (top 93, which only the netlist isolation
 simulation shows), and two registers that processing always loads before
 use (top 96 and 104). runs/20_mutant_tests.rst gives the reasons.
 
-Known weaknesses: the partition's VDD_SW drop of 0.524% comes from three
-clock buffers placed together at a row end beside a memory, where the rest
-of the rail stays under 2 mV; the tap currents on the IR maps count current
-that passes through a tap's box as well as current into it; the worst flat
-path (+0.052 ns, inside the partition) ends on an o21ai_1 that drives
-0.125 pF with a 1.88 ns slew, so the flop's setup time is 0.66 ns, and it
-reads 0.26 ns worse than in the partition's own sign-off for a reason that
-was not found.
+Known weaknesses: the partition's worst setup path has 0.052 ns of margin.
+It ends on an o21ai_1 that drives 0.124 pF with a 1.88 ns slew, so the
+flop's setup time is 0.66 ns. The partition's VDD_SW drop of 0.524% comes
+from three clock buffers placed together at a row end beside a memory,
+where the rest of the rail stays under 2 mV. The tap currents on the IR
+maps count current that passes through a tap's box as well as current into
+it.
