@@ -20,7 +20,6 @@ step power-sources python3 scripts/check_sources.py signoff/bzf.toml build/bzf/p
 step ir-bzf_sw make ir LEVEL=bzf_sw IR_DB=build/bzf_sw/final.odb
 step ir-bzf make ir LEVEL=bzf IR_DB=build/bzf/final.odb
 step ir-maps make ir-maps
-step flat-timing make flat
 step scan-shift make scan-shift
 step four-state make sim-fourstate
 step isolation make sim-isolation
@@ -31,5 +30,8 @@ step upf-check make upf-check
 # same GDS. Run nothing on the partition while this step runs: its sign-off
 # empties that folder first, and the top then checks the partition in full.
 step signoff-bzf verdict "$ACCEPTED" build/signoff_logs/bzf.log signoff run signoff/bzf.toml
+
+# after both sign-off runs, so that it reads their extraction
+step flat-timing make flat
 
 summary

@@ -111,10 +111,10 @@ Open, in signoff/pending:
 
 Not checked: the kit's density rules, dynamic IR drop, and chip-level
 timing with the chip's clock tree (doc/integration.rst, section Not
-checked). Flat timing inside `make signoff` runs before the top's
-sign-off, so it reads the flow's extraction of the top. It was run again
+checked). In the release run, flat timing ran before the top's
+sign-off and so read the flow's extraction of the top. It was run again
 after it on sign-off's extraction of both levels, with the same worst
-figures.
+figures, and `make signoff` now runs it last.
 
 Six mutants survive: the lane clock gates held open (partition 6 and 93,
 top 109), the clamps never raised (top 93, which only the netlist isolation
