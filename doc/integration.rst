@@ -291,7 +291,7 @@ Two stand on the rail's northmost TopMetal2 strap and two on its southmost,
 a quarter of the die width in from the west and the east edge. Each tap is
 20 µm long along the strap and as wide as the strap (10 µm). The chip's grid
 must connect to all twelve. The positions below are those that the grid
-script placed in the floorplan of release 1.0 (run 38).
+script placed in the floorplan of release 1.0 (run 40).
 
 .. list-table:: Supply taps (µm, centre of each tap)
    :header-rows: 1

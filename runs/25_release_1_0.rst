@@ -5,7 +5,8 @@ Runs 37 (partition) and 38 (top) are one ``make signoff`` from a clean
 checkout of commit bbcff6b with build/ empty, started once and not resumed.
 It took 107 minutes at eight threads. Both levels give SIGNOFF PASS, and
 every project check passes but ``upf-check``, which is open in
-signoff/pending. This is release 1.0.
+signoff/pending. Runs 39 and 40 repeat it on commit ca01183, which only
+moves flat timing after the top's sign-off, and are release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -97,6 +98,23 @@ The scan shift simulation moved 1,276 cycles through all eight chains with
 no mismatch and no unknown. The isolation simulation compared 80,884 beats
 over two off periods, 158 of them blended, and no always-on register went
 unknown.
+
+Runs 39 and 40
+--------------
+
+``make signoff`` from a clean checkout of commit ca01183 took 105 minutes.
+Its netlists equal those of runs 37 and 38, and every sign-off figure is
+the same (partition setup +0.052 ns, hold +0.021 ns, 27.98 mW; top +0.270
+ns, +0.073 ns, 33.83 mW). Flat timing now runs last and read sign-off's
+extraction of both levels within the run:
+
+.. code-block:: text
+
+   SIGNOFF PASS bzf_sw: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS bzf: 31 passed; not applicable: frozen, rebuilt, faults
+   parasitics: top from the signoff extraction, partition from the signoff extraction
+   failed: upf-check
+   14 passed, 1 failed
 
 Open and unchecked
 ------------------

@@ -386,7 +386,7 @@ design area (cells and macros; at the top the partition counts whole).
      - :doc:`24_cell_library`
    * - 37
      - bzf_sw
-     - release 1.0, ``make signoff`` from commit bbcff6b: GDS, SIGNOFF PASS
+     - ``make signoff`` from commit bbcff6b: GDS, SIGNOFF PASS
      - +0.087 (flow); +0.052 (sign-off)
      - 0
      - +0.033 (flow); +0.021 (sign-off)
@@ -396,7 +396,27 @@ design area (cells and macros; at the top the partition counts whole).
      - :doc:`25_release_1_0`
    * - 38
      - bzf
-     - release 1.0, same run: GDS on run 37's views, SIGNOFF PASS
+     - same run: GDS on run 37's views, SIGNOFF PASS
+     - +0.344 (flow); +0.270 (sign-off)
+     - 0
+     - +0.071 (flow); +0.073 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 3,725,869
+     - :doc:`25_release_1_0`
+   * - 39
+     - bzf_sw
+     - release 1.0, ``make signoff`` from commit ca01183: GDS, SIGNOFF PASS
+     - +0.087 (flow); +0.052 (sign-off)
+     - 0
+     - +0.033 (flow); +0.021 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 2,316,061
+     - :doc:`25_release_1_0`
+   * - 40
+     - bzf
+     - release 1.0, same run: GDS on run 39's views, SIGNOFF PASS
      - +0.344 (flow); +0.270 (sign-off)
      - 0
      - +0.071 (flow); +0.073 (sign-off)
