@@ -43,7 +43,8 @@ foreach inst [[block] getInsts] {
 }
 if {[info exists ::env(PARTITION)]} {
   set partition_area [expr {double([$partition_master getWidth]) * [$partition_master getHeight]}]
-  set file [open build/$::env(PARTITION)/check.rpt]
+  set partition_check [expr {[info exists ::env(PARTITION_CHECK)] ? $::env(PARTITION_CHECK) : "build/$::env(PARTITION)/check.rpt"}]
+  set file [open $partition_check]
   regexp {cells_um2 (\S+) macros_um2 (\S+)} [read $file] -> inner_cells inner_macros
   close $file
   set dbu [[block] getDbUnitsPerMicron]

@@ -3,35 +3,46 @@ set -u
 
 export FLAT_OUT=${FLAT_OUT:-build/flat}
 export PARTITION_PATH=${PARTITION_PATH:-u_sw}
-export TOP_NETLIST=${TOP_NETLIST:-build/bzf/final.v}
-export PARTITION_NETLIST=${PARTITION_NETLIST:-build/bzf_sw/final.v}
+export TOP_NETLIST=${TOP_NETLIST:-${TOP_BUILD:-build/bzf}/final.v}
+export PARTITION_NETLIST=${PARTITION_NETLIST:-${PARTITION_BUILD:-build/bzf_sw}/final.v}
+# least slack that passes, setup and hold
+export FLAT_SETUP_MIN=${FLAT_SETUP_MIN:-0}
+export FLAT_HOLD_MIN=${FLAT_HOLD_MIN:-0}
 # %s stands for the corner in a SPEF name and for the mode in the SDC's
 sdc=${FLAT_SDC:-constraints/bzf/%s.sdc}
 
 # Sign-off's own extraction of a level where its run read this very
 # database; otherwise the flow's nominal extraction, whose slow and fast
-# copies are scaled by 11%, and the figures are then estimates
+# copies are scaled, and the figures are then estimates. Each level's build
+# and sign-off folders default to release 1.0's.
+top_build=${TOP_BUILD:-build/bzf}
+partition_build=${PARTITION_BUILD:-build/bzf_sw}
+top_signoff=${TOP_SIGNOFF:-build/signoff/bzf}
+partition_signoff=${PARTITION_SIGNOFF:-build/signoff/bzf_sw}
 extraction() {
-  level=$1
-  if cmp -s "build/$level/final.odb" "build/signoff/$level/layout/final.odb" &&
-     [ -s "build/signoff/$level/parasitics/slow_1p08V_125C.spef" ] &&
-     [ -s "build/signoff/$level/parasitics/fast_1p32V_m40C.spef" ]; then
+  if cmp -s "$1/final.odb" "$2/layout/final.odb" &&
+     [ -s "$2/parasitics/slow_1p08V_125C.spef" ] &&
+     [ -s "$2/parasitics/fast_1p32V_m40C.spef" ]; then
     echo "signoff"
   else
     echo "flow"
   fi
 }
-top_source=$(extraction bzf)
-partition_source=$(extraction bzf_sw)
+top_source=$(extraction "$top_build" "$top_signoff")
+partition_source=$(extraction "$partition_build" "$partition_signoff")
+if [ "${FLAT_SIGNOFF_ONLY:-0}" = 1 ] && { [ "$top_source" != signoff ] || [ "$partition_source" != signoff ]; }; then
+  echo "flat: FAIL sign-off's extraction is missing or stale (top $top_source, partition $partition_source)"
+  exit 2
+fi
 spef_of() {
-  if [ "$2" = signoff ]; then
-    echo "build/signoff/$1/parasitics/%s.spef"
+  if [ "$3" = signoff ]; then
+    echo "$2/parasitics/%s.spef"
   else
-    echo "build/$1/final_%s.spef"
+    echo "$1/final_%s.spef"
   fi
 }
-top_spef=${TOP_SPEF:-$(spef_of bzf "$top_source")}
-partition_spef=${PARTITION_SPEF:-$(spef_of bzf_sw "$partition_source")}
+top_spef=${TOP_SPEF:-$(spef_of "$top_build" "$top_signoff" "$top_source")}
+partition_spef=${PARTITION_SPEF:-$(spef_of "$partition_build" "$partition_signoff" "$partition_source")}
 modes=${FLAT_MODES:-func_on func_off shift}
 corners=${FLAT_CORNERS:-slow fast}
 export DERATE=${DERATE:-0.05}
@@ -92,10 +103,10 @@ status=0
       fi
     done
   done
-  echo "ns; cross: worst slack through the partition's pins; unann: loaded nets without parasitics; uncon: unconstrained endpoints"
+  echo "ns; setup passes from $FLAT_SETUP_MIN, hold from $FLAT_HOLD_MIN; cross: worst slack through the partition's pins; unann: loaded nets without parasitics; uncon: unconstrained endpoints"
   echo "parasitics: top from the $top_source extraction, partition from the $partition_source extraction"
   if [ "$top_source" = flow ] || [ "$partition_source" = flow ]; then
-    echo "estimate: the flow's slow and fast parasitics are its nominal extraction scaled by 11%"
+    echo "estimate: the flow's slow and fast parasitics are its nominal extraction, scaled"
   fi
 } > "$summary"
 cat "$summary"

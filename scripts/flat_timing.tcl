@@ -104,10 +104,10 @@ regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> unconstrained
 set other_issues [regexp -all -line {^Warning: } $text]
 
 set failures {}
-if {$setup_wns < 0} {
+if {$setup_wns < $::env(FLAT_SETUP_MIN)} {
   lappend failures setup
 }
-if {$hold_wns < 0} {
+if {$hold_wns < $::env(FLAT_HOLD_MIN)} {
   lappend failures hold
 }
 if {$unannotated > 0} {
