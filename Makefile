@@ -265,10 +265,18 @@ FORCE:
 ci:
 	scripts/ci.sh
 
-# both levels from the committed files to GDS, sign-off and the project's
-# own checks on the final layout
+# release 1.1: both levels from the committed files to GDS, the ECO on the
+# partition, sign-off and the project's own checks on the ECO's layout
 signoff:
+	scripts/signoff_eco.sh
+
+# release 1.0: sign-off and the project's checks on the layout of make layout
+.PHONY: signoff-1.0
+signoff-1.0:
 	scripts/signoff.sh
 
 # hand-off views and the power intent as OpenROAD reads it
 include flow/views.mk
+
+# release 1.1, the ECO on the partition
+include eco/eco.mk

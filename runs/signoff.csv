@@ -15,6 +15,22 @@ bzf,setup_slack_ns,0.270222
 bzf,synth_cells,1958
 bzf,timed_endpoints,4683
 bzf,wire_length_um,225536
+bzf_eco,bench_pri_cycles,2005
+bzf_eco,bench_steady_from_ns,511352
+bzf_eco,bench_steady_to_ns,687930
+bzf_eco,cell_area_um2,65875.4
+bzf_eco,core_area_um2,4.42594e+06
+bzf_eco,die_area_um2,4.53514e+06
+bzf_eco,excepted_endpoints,16
+bzf_eco,exceptions,11
+bzf_eco,hold_slack_ns,0.072599
+bzf_eco,max_delays_ns,26.0868
+bzf_eco,period_ns,8.6956
+bzf_eco,power_mw,33.8426
+bzf_eco,setup_slack_ns,0.270222
+bzf_eco,synth_cells,1958
+bzf_eco,timed_endpoints,4683
+bzf_eco,wire_length_um,225536
 bzf_sw,bench_pri_cycles,2005
 bzf_sw,bench_steady_from_ns,511352
 bzf_sw,bench_steady_to_ns,687930
@@ -30,3 +46,18 @@ bzf_sw,setup_slack_ns,0.051782
 bzf_sw,synth_cells,79790
 bzf_sw,timed_endpoints,17758
 bzf_sw,wire_length_um,2.57069e+06
+bzf_sw_eco,bench_pri_cycles,2005
+bzf_sw_eco,bench_steady_from_ns,511352
+bzf_sw_eco,bench_steady_to_ns,687930
+bzf_sw_eco,cell_area_um2,689632
+bzf_sw_eco,core_area_um2,3.66001e+06
+bzf_sw_eco,die_area_um2,3.66001e+06
+bzf_sw_eco,excepted_endpoints,0
+bzf_sw_eco,exceptions,2
+bzf_sw_eco,hold_slack_ns,0.090998
+bzf_sw_eco,period_ns,8.6956
+bzf_sw_eco,power_mw,27.9891
+bzf_sw_eco,setup_slack_ns,0.293061
+bzf_sw_eco,synth_cells,79790
+bzf_sw_eco,timed_endpoints,17758
+bzf_sw_eco,wire_length_um,2.57319e+06
