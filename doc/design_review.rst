@@ -9,6 +9,10 @@ R9 come from the review of the first plan and S1 to S3 from the review of the
 plan after those fixes. T1 to T3 come from the review of the partition's pin
 placement off the grid's strap columns (runs 27 to 31), by a reviewer who had
 no part in that change. Their fixes are in the flow from commit 9a19933 on.
+E1 to E8 come from the review of release 1.1's ECO scripts and
+configurations, against the requirements and the plan, by a reviewer who had
+no part in the ECO; the findings rest on runs 42 and 43, and their fixes are
+in the ECO that run 45 and the release run (runs 46 and 47) used.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +175,67 @@ no part in that change. Their fixes are in the flow from commit 9a19933 on.
        on Metal2, and the pins stage fails on a group with under 10% spare
        tracks (seen to fail with the sample bus given 60% of its stretch)
      - the pins stage's own check
+   * - E1
+     - The partition's start and final DEF of run 43 differ on 79 nets that
+       have no changed pin or cell, eight of them clock nets (for example
+       ``clknet_leaf_22_clk_core``): the detailed router rips up neighbours
+       to clear its own violations. Sign-off counts 289 rerouted nets where
+       the ECO counted 210 touched ones.
+     - medium
+     - none in the router, which has no way to hold a net. The ECO's counts
+       are named nets touched, the record states the difference, and the
+       partition's [frozen] table keeps no wiring layers. Timing, DRC and
+       LVS are signed off on the rerouted wires.
+     - sign-off's ``nets_rerouted`` and every sign-off check of run 46
+   * - E2
+     - The clock stage's extraction was made in the same recipe as the
+       stage, and its stamp did not list ``eco/extract.tcl``, ``eco/rc.tcl``
+       or the corner factors. With ``ECO_RC_SLOW`` changed, the repair ran
+       again on SPEF scaled by the old factor.
+     - medium
+     - each extraction is a stamped target of its own on the extraction
+       script, the factors and the rules
+     - make's stamps; run 46 from an empty build/
+   * - E3
+     - The partition's slow and fast SPEF views of release 1.1, and the
+       views' README, said resistance and capacitance were scaled by 1.11
+       and 0.89, the flow's factors, while the ECO keeps resistance and
+       scales capacitance by 1.12 and 0.88.
+     - low
+     - ``make eco-views`` writes the ECO's factors into the partition's
+       SPEF notes; the top's views keep release 1.0's
+     - build/eco/bzf_sw/views/README.rst of run 46
+   * - E4
+     - ``make eco-layout`` with build/ empty stopped at the top, because
+       nothing built release 1.0's partition views first.
+     - low
+     - ``make eco-layout`` runs ``make layout`` first
+     - run 46, from an empty build/
+   * - E5
+     - The stage's change counts left out the antenna diodes, which are
+       added after the counts were taken.
+     - low
+     - cells and nets are counted after antenna repair and fill, fill cells
+       aside
+     - each stage's ``*.changes.txt``
+   * - E6
+     - The antenna loop stopped after three rounds whatever remained, and
+       nothing read its report.
+     - low
+     - the stage fails if ``check_antennas`` still finds a violation
+     - not seen to fail: no run has left one
+   * - E7
+     - ``make eco-flat`` fell back to the flow's extraction where sign-off's
+       was missing or stale and still passed, on parasitics scaled two
+       different ways.
+     - low
+     - ``FLAT_SIGNOFF_ONLY`` makes flat timing fail unless both levels have
+       sign-off's extraction of the same database
+     - seen to fail on release 1.0's folders, which have no sign-off run
+   * - E8
+     - Nothing bounded where legalization put the moved clock buffers, or
+       checked that they ended apart.
+     - low
+     - the place stage fails if a buffer lands over 20 um from its target
+       or within 30 um of another
+     - seen to fail with 200 um asked for

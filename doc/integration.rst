@@ -420,6 +420,15 @@ scaled up and down by 11%, and are therefore estimates, as are the slow and
 fast timing models and constraints computed with them. Sign-off extracts every corner afresh with its own
 rules, and its timing figures do not rest on these SPEF.
 
+Release 1.1's views come from ``make eco-views`` and stand in
+build/eco/LEVEL/views, with the same files. The partition's are written from
+the ECO's final database. Its slow and fast SPEF are the nominal extraction
+with the capacitance scaled by 1.12 and 0.88 and the resistance kept, as
+sign-off scales them, and are estimates for the same reason. The top's
+database, netlists and SPEF are release 1.0's, and its GDS holds the ECO's
+partition. The partition's abstract is the same as release 1.0's, so the
+top needs no new placement.
+
 Each SDC stands alone and sources no other file. The block's port delays
 count from the mean clock arrival at its port registers, and the standalone
 file gives them as numbers that include that arrival at one corner, so a file
