@@ -36,6 +36,10 @@ endif
 eco-partition: $(E)/final.gds $(E)/$(LEVEL).lef $(addprefix $(E)/,$(KEPT))
 eco-top: $(E)/final.gds $(addprefix $(E)/,$(KEPT))
 
+$(addprefix $(E)/,$(KEPT)): $(E)/%: $(START)/%
+	mkdir -p $(@D)
+	cp $< $@
+
 # setup and hold repair aim this far beyond release 1.1's 0.20 and 0.05 ns
 export ECO_SETUP_MARGIN := 0.35
 export ECO_HOLD_MARGIN := 0.10
