@@ -8,7 +8,8 @@ overflow is the global placer's estimate of overflowed routing tiles
 (``GPL-0042``). From run 18, slack is the flow's after the stage named, on
 its own extraction where routed (hold at the fast corner), and sign-off's
 where it ran; overflow is global route's, and DRC is the detailed router's
-count and sign-off's. Area is OpenROAD's
+count and sign-off's. From run 42, "ECO" marks the ECO's own extraction,
+scaled for the corners as sign-off scales it. Area is OpenROAD's
 design area (cells and macros; at the top the partition counts whole).
 
 .. list-table::
@@ -424,6 +425,81 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (router); 0 (sign-off)
      - 3,725,869
      - :doc:`25_release_1_0`
+   * - 41
+     - bzf_sw
+     - release 1.0 rebuilt by ``make layout``; sign-off timing only
+     - +0.087 (flow); +0.052 (sign-off)
+     - 0
+     - +0.033 (flow); +0.021 (sign-off)
+     - 0
+     - 0 (router)
+     - 2,316,061
+     - :doc:`26_release_1_1_eco`
+   * - 42
+     - bzf_sw
+     - ECO, first version: clock buffers moved, setup and hold repair; GDS,
+       SIGNOFF FAIL (no record row)
+     - +0.293 (ECO); +0.293 (sign-off)
+     - 0
+     - +0.091 (ECO); +0.091 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 2,317,788
+     - :doc:`26_release_1_1_eco`
+   * - 43
+     - bzf_sw
+     - run 42 signed off again with ``--record``: SIGNOFF PASS
+     - +0.293 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,317,788
+     - :doc:`26_release_1_1_eco`
+   * - 44
+     - bzf
+     - top on run 43's views, with ``--record``: SIGNOFF FAIL (frozen start
+       is the final layout itself); flat +0.210, +0.073
+     - +0.270 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,725,869
+     - :doc:`26_release_1_1_eco`
+   * - 45
+     - bzf_sw
+     - ECO with the weak-driver step, to the final database; [frozen]
+       trial FAIL on three moved cells, listed
+     - +0.353 (ECO)
+     - 0
+     - +0.091 (ECO)
+     - 0
+     - 0 (router)
+     - 2,317,833
+     - :doc:`26_release_1_1_eco`
+   * - 46
+     - bzf_sw
+     - release 1.1, ``make signoff`` in a clean clone (commits f1302ee and
+       ca6cacd): release 1.0 rebuilt, ECO, GDS, SIGNOFF PASS
+     - +0.353 (ECO); +0.353 (sign-off)
+     - 0
+     - +0.091 (ECO); +0.091 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 2,317,833
+     - :doc:`26_release_1_1_eco`
+   * - 47
+     - bzf
+     - release 1.1, same run: release 1.0's layout, GDS with run 46's
+       partition, run 46's views, SIGNOFF PASS, 32 checks
+     - +0.270 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,725,869
+     - :doc:`26_release_1_1_eco`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.

@@ -49,15 +49,15 @@ bzf_sw,wire_length_um,2.57069e+06
 bzf_sw_eco,bench_pri_cycles,2005
 bzf_sw_eco,bench_steady_from_ns,511352
 bzf_sw_eco,bench_steady_to_ns,687930
-bzf_sw_eco,cell_area_um2,689632
+bzf_sw_eco,cell_area_um2,689677
 bzf_sw_eco,core_area_um2,3.66001e+06
 bzf_sw_eco,die_area_um2,3.66001e+06
 bzf_sw_eco,excepted_endpoints,0
 bzf_sw_eco,exceptions,2
-bzf_sw_eco,hold_slack_ns,0.090998
+bzf_sw_eco,hold_slack_ns,0.090756
 bzf_sw_eco,period_ns,8.6956
 bzf_sw_eco,power_mw,27.9891
-bzf_sw_eco,setup_slack_ns,0.293061
+bzf_sw_eco,setup_slack_ns,0.353289
 bzf_sw_eco,synth_cells,79790
 bzf_sw_eco,timed_endpoints,17758
-bzf_sw_eco,wire_length_um,2.57319e+06
+bzf_sw_eco,wire_length_um,2.57309e+06

@@ -9,13 +9,20 @@ detector with a fixed latency of six core cycles. It is implemented in IHP
 SG13G2 at 115 MHz, with five multiply-accumulate lanes and 12 SRAMs in a
 switched partition on VDD_SW and an always-on top level on VDD.
 
-![Routed partition bzf_sw](doc/images/bzf_sw_routed.png)
+![Routed partition bzf_sw, release 1.1](doc/images/bzf_sw_eco_routed.png)
 
-Release 1.0 is commit ca01183. One `make signoff` from a clean checkout
-of it, with build/ empty, gives SIGNOFF PASS for the partition and the top
-in every mode (runs 39 and 40 in runs/runs.rst), and the project's own
-checks pass. One project check stays open: no tool here reads the UPF
-(signoff/pending).
+Release 1.1 is commit ca6cacd. It is release 1.0 with an ECO on the
+partition that recovers timing and supply margin; the top's layout is
+unchanged. `make signoff` in a clean clone rebuilds release 1.0's databases,
+applies the ECO and gives SIGNOFF PASS for the partition and the top on
+release 1.1's configurations (runs 46 and 47 in runs/runs.rst), and the
+project's own checks pass but one: no tool here reads the UPF
+(signoff/pending). That run was resumed once after a make fix, as the
+section Status says.
+
+Release 1.0 is commit ca01183, signed off by runs 39 and 40; its
+configurations (signoff/bzf_sw.toml, signoff/bzf.toml) and `make
+signoff-1.0` still run on the databases that `make layout` builds.
 
 RTL freeze: commit 5dfc38a is the RTL of these layouts, and no RTL change
 has been made since. A later RTL change needs a reason from a report, a
@@ -23,30 +30,34 @@ review or a failing test.
 
 ## Targets and results
 
+Release 1.1 (runs 46 and 47), with release 1.0's figure (runs 39 and 40)
+where the ECO changed it.
+
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | pri_cycles, five lanes | at most 2,300 | 2,005 | bench run workload, `signoff --only bench` |
 | range-stream latency | 6 core cycles, every gate and power state | 6 | bench run latency |
-| cells | about 31,000 (estimate) | 40,599 logic cells from synthesis (38,744 partition, 1,855 top), with scan, tree, repair, ties, diodes and port buffers added in layout | runs/01_first_synthesis.rst |
-| standard-cell and macro area | | cells 0.754 mm2 (partition 0.688, top 0.066), memories 1.628 mm2 | sign-off, runs 39 and 40 |
-| utilization | 54% | 53.8% | flow/check_placed.tcl on the final database, run 40 |
-| outline | 3:2, die at most 4,540,000 um2 | die 2,608.20 x 1,738.80 um (4,535,138 um2, ratio 1.5000), core 2,579.04 x 1,716.12 um; partition 2,420.64 x 1,512.00 um | sign-off goals, run 40 |
-| timing, every mode and corner | met | partition (sign-off, run 39): setup +0.052 ns, hold +0.021 ns; top (sign-off, run 40, partition by its views): setup +0.270 ns, hold +0.073 ns; flat, both levels' netlists on sign-off's extraction: setup +0.052 ns, hold +0.021 ns | signoff; make flat |
-| coverage | 90% of lines and branches | top 97.8% lines, 96.5% branches; partition 93.1% lines, 95.1% branches | `signoff --only coverage`, runs 39 and 40 |
+| cells | about 31,000 (estimate) | 40,599 logic cells from synthesis (38,744 partition, 1,855 top), with scan, tree, repair, ties, diodes and port buffers added in layout; the ECO adds 3 buffers, 92 delay cells and 16 antenna diodes to the partition | runs/01_first_synthesis.rst, runs/26_release_1_1_eco.rst |
+| standard-cell and macro area | | cells 0.756 mm2 (partition 0.690, top 0.066), memories 1.628 mm2 | sign-off, runs 46 and 47 |
+| utilization | 54% | 53.86% (release 1.0: 53.8%) | flow/check_placed.tcl on the final databases, run 47 |
+| outline | 3:2, die at most 4,540,000 um2 | die 2,608.20 x 1,738.80 um (4,535,138 um2, ratio 1.5000), core 2,579.04 x 1,716.12 um; partition 2,420.64 x 1,512.00 um | sign-off goals, run 47 |
+| timing, every mode and corner | met; release 1.1's own goals setup +0.20 ns, hold +0.05 ns | partition (sign-off, run 46): setup +0.353 ns, hold +0.091 ns (release 1.0: +0.052, +0.021); top (sign-off, run 47, partition by its views): setup +0.270 ns, hold +0.073 ns (+0.270, +0.073); flat, both levels' netlists on sign-off's extraction: setup +0.212 ns, hold +0.073 ns (+0.052, +0.021) | signoff; make eco-flat |
+| coverage | 90% of lines and branches | top 97.8% lines, 96.5% branches; partition 93.1% lines, 95.1% branches | `signoff --only coverage`, runs 46 and 47 |
 | mutants | 26 of 30, 14 of 20 in control | top 30 of 30, 16 of 20 control; partition 29 of 30, 19 of 20 control with the partition's own bench (28 and 17 with the top's bench alone, which binds at a release) | `signoff --only mutants`, runs/20_mutant_tests.rst |
-| static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power | at 1.25 times the sustained workload (partition 34.9 mW, whole block 42.3 mW, typical corner): partition VDD_SW 0.524%, VSS 0.247% (limit 0.625%); top VDD 1.070%, VDD_SW 0.024%, VSS 0.421% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make ir, make ir-maps (runs 39 and 40); signoff ir |
-| scan chains | eight, by location, balanced | 621 to 622 flops in chains 0 to 5, 471 and 111 in chains 6 and 7; all eight shift through the final netlists | make scan-shift, runs 39 and 40 |
-| isolation | no output or always-on flop unknown, first PRI after reload matches the model | passes on the final netlists, two off periods, 80,884 beats compared | make sim-isolation, runs 39 and 40 |
-| sign-off, three top modes and two partition modes | SIGNOFF PASS | SIGNOFF PASS at both levels in one run (runs 39 and 40) | runs/25_release_1_0.rst |
+| static IR drop | 2% per rail at 1.25 times the full-rate workload's power: 1.1% top and 0.5% partition at the workload's own power; release 1.1's own goal 0.40% on the partition's rails at 1.25 times | at 1.25 times the sustained workload (typical corner): partition VDD_SW 0.179%, VSS 0.247% (release 1.0: 0.524%, 0.247%; limit 0.40%); top VDD 1.070%, VDD_SW 0.024%, VSS 0.421% (limit 1.375%); sign-off's IR passes at both levels at the workload's own power | make eco-ir, make eco-ir-maps (runs 46 and 47); signoff ir |
+| scan chains | eight, by location, balanced | 621 to 622 flops in chains 0 to 5, 471 and 111 in chains 6 and 7; all eight shift through the final netlists | make eco-scan-shift, runs 46 and 47 |
+| isolation | no output or always-on flop unknown, first PRI after reload matches the model | passes on the final netlists, two off periods, 80,884 beats compared | make eco-sim-isolation, runs 46 and 47 |
+| sign-off, three top modes and two partition modes | SIGNOFF PASS | SIGNOFF PASS at both levels in one run (runs 46 and 47), [frozen] and goals included | runs/26_release_1_1_eco.rst |
 
-Placement and flow figures rest on the flow's own extraction, scaled by 11%
-for the slow and fast corners; sign-off extracts afresh. The IR figures use
-the typical corner, the workload's own activity from a gate-level run of the
-bench on each final netlist, and each instance's power scaled by 1.25. The
-maps in doc/images state that condition. The sign-off figures are on record in
-runs/signoff.csv, and runs 37 to 40 match them. Sign-off reads the kit's cell
-library of revision 0.1.4, which the flow implements with
-(runs/24_cell_library.rst).
+Sign-off extracts afresh. The ECO extracts with the flow's nominal rules and
+scales capacitance by 1.12 and 0.88 for the slow and fast corners with the
+resistance kept, as sign-off does, and its figures equal sign-off's; release
+1.0's flow scales both by 11% (runs/26_release_1_1_eco.rst). The IR figures
+use the typical corner, the workload's own activity from a gate-level run of
+the bench on each final netlist, and each instance's power scaled by 1.25.
+The maps in doc/images state that condition. The sign-off figures are on
+record in runs/signoff.csv. Sign-off reads the kit's cell library of
+revision 0.1.4, which the flow implements with (runs/24_cell_library.rst).
 
 ## Layout of the repository
 
@@ -60,7 +71,8 @@ library of revision 0.1.4, which the flow implements with
 | tb/ | self-checking testbench with twelve runs |
 | constraints/ | SDC of each level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and each level's settings |
-| signoff/ | sign-off configuration of each level, locked limits and open items |
+| eco/ | release 1.1's ECO on the routed partition: stage scripts and their make rules |
+| signoff/ | sign-off configuration of each level for release 1.0 (bzf, bzf_sw) and release 1.1 (bzf_eco, bzf_sw_eco), locked limits and open items |
 | runs/ | table of runs and the record of each run that decided something |
 
 ## Tools
@@ -76,7 +88,10 @@ on the path, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: model check, bench, coverage and mutants of both levels, the partition through placement, early sign-off of both levels and the floorplan and scan target check on the placed partition |
 | `make synth` | netlists of both levels in build/ |
 | `make layout` | both levels to GDS: scan, floorplan, grid, placement with chains stitched by location, clock tree, global and detailed routing, ECO and a second ECO round on the ECO's own routing, netlists, parasitics of each corner, GDS; the partition's views (LEF, Liberty of each corner, one corner a session) between them |
-| `make signoff` | `make layout`, then the sign-off command on both levels and the project's own checks (scripts/signoff.sh) |
+| `make eco-layout` | release 1.1: `make layout`, then the ECO on the partition (extraction scaled as sign-off scales it, hot-spot clock buffers moved apart and weak drivers sized or buffered, setup and hold repair, each round routing the touched nets), its GDS and views, and the top's GDS with the new partition, in build/eco |
+| `make signoff` | release 1.1: `make eco-layout`, then the sign-off command on both levels by signoff/bzf_sw_eco.toml and signoff/bzf_eco.toml and the project's own checks on build/eco (scripts/signoff_eco.sh) |
+| `make signoff-1.0` | release 1.0: `make layout`, the sign-off command by signoff/bzf_sw.toml and signoff/bzf.toml, and the project's own checks (scripts/signoff.sh) |
+| `make eco-views`, `make eco-check`, `make eco-ir`, `make eco-ir-maps`, `make eco-scan-shift`, `make eco-sim-fourstate`, `make eco-sim-isolation`, `make eco-flat` | the views and the project's checks of release 1.1 |
 | `make scan-shift`, `make sim-fourstate`, `make sim-isolation` | the netlist simulations: every chain shifted, four-state reset, the partition switched off and on with its state unknown |
 | `make flat` | timing of both final netlists and parasitics in one sta session per mode and corner |
 | `make ir LEVEL=...`, `make ir-maps` | static drop of each rail at 1.25 times the sustained workload's power, with its activity from a gate-level run of the bench, and the maps of each rail |
@@ -84,24 +99,43 @@ on the path, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make upf-check` | power/bzf.upf read by OpenROAD's UPF commands, statement by statement |
 | `make rc-fit` | the flow's wire estimate fitted to a routed level's extraction (writes flow/rc.tcl) |
 | `python3 model/gen_vectors.py --out tests/cases` | regenerates the vectors |
-| `signoff run signoff/bzf_sw.toml`, then `signoff run signoff/bzf.toml` | the whole sign-off of the partition, then of the top |
+| `signoff run signoff/bzf_sw_eco.toml`, then `signoff run signoff/bzf_eco.toml` | the whole sign-off of release 1.1's partition, then of its top (release 1.0: bzf_sw.toml, then bzf.toml) |
 
 ## Status
 
-Release 1.0 is commit ca01183, signed off by `make signoff` from a clean
-checkout with build/ empty (runs 39 and 40, runs/25_release_1_0.rst). The
-run took 105 minutes at eight threads. The same run on commit bbcff6b
-(runs 37 and 38) gave the same netlists and figures. The partition's
-sign-off gives SIGNOFF PASS in func and shift, and the top's in func_on,
-func_off and shift, each at the slow, typical and fast corners, DRC and LVS included.
-The project's own checks pass: the scan shift simulation through all eight
-chains, the four-state reset simulation, the isolation simulation (two off
-periods, 80,884 beats compared, no always-on flop unknown), flat timing of
-both levels in every mode and corner, the IR at the specification's
-condition on every rail of both levels, the taps held to sign-off's power
-sources, the placed-design check (utilization, outline, macros, pin sides,
-chains, mean hop) on both final databases, and `make views`. Each check was
-seen to fail once on a bad input (runs/ and the scripts' options).
+Release 1.1 is commit ca6cacd, signed off by `make signoff` in a clean
+clone (runs 46 and 47, runs/26_release_1_1_eco.rst). The run started with
+build/ empty on commit f1302ee, built release 1.0's layout and the ECO, and
+stopped at a make rule lost in an edit. Commit ca6cacd restores that rule
+and changes nothing else, and `make signoff` run again in the same clone
+and build/ rebuilt nothing of the layout or the ECO, whose stages' inputs
+had not changed, and ran every sign-off run and check afresh. An
+uninterrupted run of commit ca6cacd from an empty build/ has not been made.
+The two parts took 131 (88 and 43) minutes at eight threads. The run rebuilt
+release 1.0's databases (their sign-off timing in run 41 equals runs 39 and
+40), applied the ECO and signed both levels off by their release 1.1
+configurations: SIGNOFF PASS for the partition in func and shift and for
+the top in func_on, func_off and shift, each at the slow, typical and fast
+corners, DRC, LVS, the [frozen] tables and the goals included. The project's
+own checks pass on the ECO's databases: the top's files equal release 1.0's
+(scripts/top_unchanged.sh), the scan shift simulation through all eight
+chains, the four-state reset simulation, the isolation simulation, flat
+timing of both levels in every mode and corner against release 1.1's
+margins, the IR at the specification's condition on every rail of both
+levels and at 0.40% on the partition's, the taps held to sign-off's power
+sources, the placed-design check on both final databases with the top's
+utilization within 0.2 points of 53.8%, and the views. Each check was seen
+to fail once on a bad input (runs/ and the scripts' options).
+
+The ECO changes the partition only: three clock buffers moved apart, twelve
+weak drivers sized up or buffered, two cells sized and one pin pair swapped
+for setup, and 92 delay cells for hold, with antenna diodes where rerouted
+nets needed them. The partition's [frozen] table keeps its ports, pins, pin
+order, outline, logic, placement and clock tree against release 1.0, with
+the six cells that moved listed. The top's database is release 1.0's byte
+for byte, which sign-off refuses as its own [frozen] start. Its table
+therefore starts from release 1.0's netlist (ports, netlist, clock tree,
+logic), and scripts/top_unchanged.sh holds the rest of its layout.
 
 Open, in signoff/pending:
 
@@ -112,20 +146,19 @@ Open, in signoff/pending:
 
 Not checked: the kit's density rules, dynamic IR drop, and chip-level
 timing with the chip's clock tree (doc/integration.rst, section Not
-checked). In runs 37 and 38, flat timing ran before the top's
-sign-off and so read the flow's extraction of the top. From commit ca01183
-`make signoff` runs it last, and in runs 39 and 40 it read sign-off's
-extraction of both levels, with the same worst figures.
+checked).
 
 Six mutants survive: the lane clock gates held open (partition 6 and 93,
 top 109), the clamps never raised (top 93, which only the netlist isolation
 simulation shows), and two registers that processing always loads before
 use (top 96 and 104). runs/20_mutant_tests.rst gives the reasons.
 
-Known weaknesses: the partition's worst setup path has 0.052 ns of margin.
-It ends on an o21ai_1 that drives 0.124 pF with a 1.88 ns slew, so the
-flop's setup time is 0.66 ns. The partition's VDD_SW drop of 0.524% comes
-from three clock buffers placed together at a row end beside a memory,
-where the rest of the rail stays under 2 mV. The tap currents on the IR
-maps count current that passes through a tap's box as well as current into
-it.
+Known weaknesses: flat timing's worst setup path now lies in the top, from
+`rng_in_pri[1]` to `u_stream.address_q[5]`, at +0.212 ns against release
+1.1's +0.20 ns; the top's layout is outside the ECO. The detailed router
+also rerouted neighbours of the touched nets, which sign-off counts in
+`nets_rerouted`. Nine antenna diodes sit on one rerouted net of lane 3,
+which the flow's report counts as fanout and sign-off does not. The ECO's
+0.40% drop goal is held by `make eco-ir`, since sign-off's own limit is the
+specification's. The tap currents on the IR maps count current that passes
+through a tap's box as well as current into it.
