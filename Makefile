@@ -254,6 +254,14 @@ rc-fit:
 	  --steiner $(RC_SAMPLE)/steiner_slow.spef --global-route $(RC_SAMPLE)/global_route_slow.spef \
 	  --out $(RC_OUT)
 
+# antenna ratios of a GDS with a diode counted only on the layers that reach
+# it, a probe that make signoff does not run
+ANTENNA_GDS ?= build/eco/$(TOP_LEVEL)/final.gds
+ANTENNA_TOP ?= $(TOP_LEVEL)
+.PHONY: antenna-strict
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) $(ANTENNA_TOP) $(dir $(ANTENNA_GDS))antenna_strict
+
 # placed database against the floorplan and scan targets
 check: $(B)/place.odb
 	$(OPENROAD) -log $(B)/check.log flow/check_placed.tcl

@@ -482,6 +482,11 @@ These items were not run, or are judged only in part.
 * The slow and fast SPEF of the views, and the timing models and SDC made
   with them, are estimates (section Hand-off views).
 * Only static drop was analysed, not dynamic drop.
+* Antenna ratios pass the kit's deck. With a diode counted only on the
+  layers that reach it, two memory input pins of the partition are over
+  the cumulative limit of 200 (lane 4's sample buffer ``A_ADDR[1]`` at
+  243.6, the weight table's ``A_DIN[15]`` at 204.4), because each net
+  reaches its driver only through Metal5.
 * Chip-level timing with the block's models and the chip's clock tree has
   not been run. Flat timing of both levels' netlists, on sign-off's
   extraction, passes in every mode and corner.
