@@ -240,8 +240,7 @@ target 'build/eco/bzf_sw/scan_order.tsv'``). Commit ca6cacd restores the
 rule and changes nothing else. ``make signoff`` was started again in the
 same clone and build/, and rebuilt nothing of the layout or the ECO, since
 no stage's inputs had changed; every sign-off run and project check ran
-afresh. An uninterrupted run of the final commit from an empty build/ has
-not been made.
+afresh. Runs 48 and 49 below repeat it without a stop.
 
 .. code-block:: text
 
@@ -264,6 +263,32 @@ compared 80,884 beats over two off periods, 158 of them blended, and no
 always-on register went unknown; the top's utilization is 53.86%. The
 partition's figures were recorded again from this run's layout with
 ``--only slack,placement,routing --record``.
+
+Runs 48 and 49 are ``make signoff`` in a fresh clone of commit eae7906,
+which differs from ca6cacd only in documents and pictures, with build/
+empty, started once and not resumed. It took 131 minutes at eight threads
+and ended as the first run did:
+
+.. code-block:: text
+
+   SIGNOFF PASS bzf_sw_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS bzf_eco: 32 passed; not applicable: rebuilt, faults
+   failed: upf-check
+   13 passed, 1 failed
+   real    130m43.730s
+
+Release 1.0's netlists of both levels equal, byte for byte, those of the
+build that runs 42 to 45 started from. Every figure that runs/signoff.csv
+records for bzf_sw_eco and bzf_eco, taken from run 46, is the same in this
+run's reports, among them setup +0.353289 and hold +0.090756 ns in the
+partition and +0.270222 and +0.072599 ns at the top. The [frozen] counts
+are run 46's (95 added, 11 resized, 6 moved, 310 nets rerouted). Flat
+timing, the drop on every rail, the scan shift, four-state and isolation
+simulations and the placed-design checks gave the figures above, and the
+drop maps that the run wrote equal the committed ones. The partition's
+views were written one corner a session, as before, so the fast view's
+clock-to-output is the fast corner's (1.12 ns on the first arc of
+bzf_sw_fast.lib against 2.79 ns in bzf_sw_slow.lib).
 
 Checks
 ------
@@ -297,6 +322,6 @@ The detailed router also rips up and reroutes neighbours of the touched nets
 to clear its own violations. Sign-off's ``nets_rerouted`` counts them, and
 the partition's table keeps no wiring layers for that reason. Flat timing's
 worst setup path is now in the top, from ``rng_in_pri[1]`` to
-``u_stream.address_q[5]`` at +0.210 ns, against the ECO's +0.20; the top's
+``u_stream.address_q[5]`` at +0.212 ns, against the ECO's +0.20; the top's
 layout is outside this ECO. ``eco/final.tcl`` repeats the netlist and report
 lines of ``flow/final.tcl``, which stays as release 1.0 ran it.

@@ -500,6 +500,29 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (sign-off)
      - 3,725,869
      - :doc:`26_release_1_1_eco`
+   * - 48
+     - bzf_sw
+     - release 1.1, ``make signoff`` uninterrupted in a clean clone of
+       commit eae7906 with build/ empty: release 1.0 rebuilt, ECO, GDS,
+       SIGNOFF PASS, 31 checks
+     - +0.353 (ECO); +0.353 (sign-off)
+     - 0
+     - +0.091 (ECO); +0.091 (sign-off)
+     - 0
+     - 0 (router); 0 (sign-off)
+     - 2,317,833
+     - :doc:`26_release_1_1_eco`
+   * - 49
+     - bzf
+     - release 1.1, same run: SIGNOFF PASS, 32 checks; strict antenna
+       probe on its GDS: 2 memory input pins over 200
+     - +0.270 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,725,869
+     - :doc:`26_release_1_1_eco`, :doc:`27_antenna_probe`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.

@@ -17,8 +17,8 @@ unchanged. `make signoff` in a clean clone rebuilds release 1.0's databases,
 applies the ECO and gives SIGNOFF PASS for the partition and the top on
 release 1.1's configurations (runs 46 and 47 in runs/runs.rst), and the
 project's own checks pass but one: no tool here reads the UPF
-(signoff/pending). That run was resumed once after a make fix, as the
-section Status says.
+(signoff/pending). An uninterrupted run of the same files (runs 48 and 49)
+gave the same figures.
 
 Release 1.0 is commit ca01183, signed off by runs 39 and 40; its
 configurations (signoff/bzf_sw.toml, signoff/bzf.toml) and `make
@@ -97,6 +97,7 @@ on the path, with the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ir LEVEL=...`, `make ir-maps` | static drop of each rail at 1.25 times the sustained workload's power, with its activity from a gate-level run of the bench, and the maps of each rail |
 | `make views` | hand-off views of each level in build/LEVEL/views: GDS, LEF, netlists, Liberty and SPEF of each corner, a standalone SDC of every mode and corner, and a README.rst that marks the slow and fast SPEF, and the views made from them, as estimates |
 | `make upf-check` | power/bzf.upf read by OpenROAD's UPF commands, statement by statement |
+| `make antenna-strict` | antenna ratios of release 1.1's top GDS with a diode counted only on the layers that reach it (a probe outside `make signoff`, runs/27_antenna_probe.rst) |
 | `make rc-fit` | the flow's wire estimate fitted to a routed level's extraction (writes flow/rc.tcl) |
 | `python3 model/gen_vectors.py --out tests/cases` | regenerates the vectors |
 | `signoff run signoff/bzf_sw_eco.toml`, then `signoff run signoff/bzf_eco.toml` | the whole sign-off of release 1.1's partition, then of its top (release 1.0: bzf_sw.toml, then bzf.toml) |
@@ -109,9 +110,12 @@ build/ empty on commit f1302ee, built release 1.0's layout and the ECO, and
 stopped at a make rule lost in an edit. Commit ca6cacd restores that rule
 and changes nothing else, and `make signoff` run again in the same clone
 and build/ rebuilt nothing of the layout or the ECO, whose stages' inputs
-had not changed, and ran every sign-off run and check afresh. An
-uninterrupted run of commit ca6cacd from an empty build/ has not been made.
-The two parts took 131 (88 and 43) minutes at eight threads. The run rebuilt
+had not changed, and ran every sign-off run and check afresh. The two
+parts took 131 (88 and 43) minutes at eight threads. Runs 48 and 49 are
+`make signoff` started once in a clean clone of commit eae7906, which
+differs from ca6cacd only in documents and pictures, with build/ empty. It
+took 131 minutes and gave the same verdicts, the same recorded figures and
+the same drop maps. The run rebuilt
 release 1.0's databases (their sign-off timing in run 41 equals runs 39 and
 40), applied the ECO and signed both levels off by their release 1.1
 configurations: SIGNOFF PASS for the partition in func and shift and for
@@ -153,7 +157,14 @@ top 109), the clamps never raised (top 93, which only the netlist isolation
 simulation shows), and two registers that processing always loads before
 use (top 96 and 104). runs/20_mutant_tests.rst gives the reasons.
 
-Known weaknesses: flat timing's worst setup path now lies in the top, from
+Known weaknesses: the antenna probe (`make antenna-strict`), which counts a
+diode only on the layers that reach it, finds two memory input pins in the
+partition over the kit's cumulative ratio of 200: lane 4's sample buffer
+`A_ADDR[1]` at 243.6 and the weight table's `A_DIN[15]` at 204.4. Each net
+reaches its driver only through Metal5, so the kit's deck and OpenROAD count
+the driver as protection and pass it. Both nets are routed the same way in
+release 1.0, and a diode beside each pin is left to a later ECO
+(runs/27_antenna_probe.rst). Flat timing's worst setup path now lies in the top, from
 `rng_in_pri[1]` to `u_stream.address_q[5]`, at +0.212 ns against release
 1.1's +0.20 ns; the top's layout is outside the ECO. The detailed router
 also rerouted neighbours of the touched nets, which sign-off counts in
