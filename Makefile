@@ -273,9 +273,15 @@ FORCE:
 ci:
 	scripts/ci.sh
 
-# release 1.1: both levels from the committed files to GDS, the ECO on the
-# partition, sign-off and the project's own checks on the ECO's layout
+# release 1.2: both levels from the committed files to GDS, release 1.1's
+# ECO and the antenna ECO on the partition, sign-off, the project's own
+# checks and the strict antenna probe on the antenna ECO's layout
 signoff:
+	scripts/signoff_antenna.sh
+
+# release 1.1: sign-off and the project's checks on the first ECO's layout
+.PHONY: signoff-1.1
+signoff-1.1:
 	scripts/signoff_eco.sh
 
 # release 1.0: sign-off and the project's checks on the layout of make layout
@@ -288,3 +294,6 @@ include flow/views.mk
 
 # release 1.1, the ECO on the partition
 include eco/eco.mk
+
+# release 1.2, the antenna ECO on release 1.1's partition
+include eco/antenna.mk

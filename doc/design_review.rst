@@ -12,7 +12,11 @@ no part in that change. Their fixes are in the flow from commit 9a19933 on.
 E1 to E8 come from the review of release 1.1's ECO scripts and
 configurations, against the requirements and the plan, by a reviewer who had
 no part in the ECO; the findings rest on runs 42 and 43, and their fixes are
-in the ECO that run 45 and the release run (runs 46 and 47) used.
+in the ECO that run 45 and the release run (runs 46 and 47) used. A1 to A6
+come from the review of release 1.2's antenna ECO, its scripts, make rules
+and configurations, against the requirements and the plan, by a reviewer
+who had no part in it; they rest on run 50 and on clips of its GDS, and
+their fixes are in the ECO that the release run (runs 52 and 53) used.
 
 .. list-table::
    :header-rows: 1
@@ -239,3 +243,55 @@ in the ECO that run 45 and the release run (runs 46 and 47) used.
      - the place stage fails if a buffer lands over 20 um from its target
        or within 30 um of another
      - seen to fail with 200 um asked for
+   * - A1
+     - ``make antenna-probe`` passed relative paths, and KLayout takes a
+       relative report path from the input's folder. It could not write the
+       report, still exited 0, and the reader then failed on a missing file
+       in a clean build, or read an old report left in the folder and
+       passed a failing layout (0 markers on a clip holding the 204.4 gate).
+     - high
+     - the probe makes both paths absolute, deletes the old report first,
+       and fails on KLayout's exit, an error in its log or a missing report
+     - seen to fail on a missing top cell, and to report the clip's 80
+       markers through relative paths
+   * - A2
+     - ``eco/antenna.mk`` set ``ANTENNA_TOP`` to its build folder, which
+       overrode the top cell of ``make antenna-strict``, so that probe
+       stopped with ``Cell name build/antenna/bzf not found``.
+     - medium
+     - the build folders are ``ANTENNA_TOP_BUILD`` and
+       ``ANTENNA_PARTITION_BUILD``
+     - ``make -n antenna-strict`` and ``make -n antenna-probe``
+   * - A3
+     - Two listed pins on one net (lane 4's and lane 3's sample buffer
+       ``A_DIN[0]``, both on ``net20004``) gave the net twice, each from
+       the original routing, and the wire encoder kept the last: lane 4's
+       jumper was lost without an error.
+     - low
+     - the jumpers of every listed pin of a net go into one statement, and
+       the encoder stops on a net listed twice
+     - seen with those two pins (one statement, four Via4) and with a
+       doubled list
+   * - A4
+     - A reporting ratio over 200 was accepted and hid violations (0
+       markers at 255 on the clip holding the 204.4 gate).
+     - low
+     - the probe refuses a reporting ratio over the limit
+     - seen to fail at 255
+   * - A5
+     - The encoder's read-back compared patches by position only and did
+       not read wire types, so a wrong patch offset or a FIXED wire written
+       back as ROUTED would have passed.
+     - low
+     - the read-back stops on any wire that is not ROUTED, and the jumper
+       script stops on routing with a wire type or option that it does not
+       write back. Patch offsets are not read back, since the Tcl binding
+       of the decoder gives no patch; the final DEF of each release is
+       compared instead, and differs only in the ten jumper lines.
+     - run 50's DEF comparison
+   * - A6
+     - The integration notes still gave both pins as over 200, and named
+       only release 1.1's views.
+     - low
+     - both sections state release 1.2
+     - doc/integration.rst

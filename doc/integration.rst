@@ -429,6 +429,14 @@ database, netlists and SPEF are release 1.0's, and its GDS holds the ECO's
 partition. The partition's abstract is the same as release 1.0's, so the
 top needs no new placement.
 
+Release 1.2's views come from ``make antenna-views`` and stand in
+build/antenna/LEVEL/views, with the same files, made the same way as
+release 1.1's. The partition's differ from release 1.1's only in the two
+nets that carry a Metal5 jumper: its netlists and abstract are the same,
+and its SPEF and timing models follow the new wiring. The top's database,
+netlists and SPEF are still release 1.0's, and its GDS holds release 1.2's
+partition. These are the views to hand off.
+
 Each SDC stands alone and sources no other file. The block's port delays
 count from the mean clock arrival at its port registers, and the standalone
 file gives them as numbers that include that arrival at one corner, so a file
@@ -482,11 +490,15 @@ These items were not run, or are judged only in part.
 * The slow and fast SPEF of the views, and the timing models and SDC made
   with them, are estimates (section Hand-off views).
 * Only static drop was analysed, not dynamic drop.
-* Antenna ratios pass the kit's deck. With a diode counted only on the
-  layers that reach it, two memory input pins of the partition are over
-  the cumulative limit of 200 (lane 4's sample buffer ``A_ADDR[1]`` at
-  243.6, the weight table's ``A_DIN[15]`` at 204.4), because each net
-  reaches its driver only through Metal5.
+* Sign-off's antenna check counts a driver's diffusion on every layer of
+  the net, as the kit's deck does, so it does not see a gate whose driver
+  joins only through a higher metal. The project's strict probe (``make
+  antenna-probe``) counts a diode only on the layers that reach it and
+  stands in for that part of the check on the top's GDS. In release 1.1 it
+  found two memory input pins of the partition over the cumulative limit of
+  200 (lane 4's sample buffer ``A_ADDR[1]`` at 243.6, the weight table's
+  ``A_DIN[15]`` at 204.4). Release 1.2 gives each a Metal5 jumper beside
+  the pin (62.5 and 59.3), and no gate is at or over 200.
 * Chip-level timing with the block's models and the chip's clock tree has
   not been run. Flat timing of both levels' netlists, on sign-off's
   extraction, passes in every mode and corner.

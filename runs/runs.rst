@@ -523,6 +523,31 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (sign-off)
      - 3,725,869
      - :doc:`26_release_1_1_eco`, :doc:`27_antenna_probe`
+   * - 50
+     - bzf_sw
+     - release 1.2 antenna ECO on release 1.1's partition in the working
+       build: two Metal5 jumpers, final database, GDS, views; sign-off
+       SIGNOFF FAIL on ``record`` alone (no recorded figures yet), then
+       SIGNOFF PASS with ``--record``, [frozen] 0 cells changed, 2 nets
+       rerouted
+     - +0.353 (ECO); +0.353 (sign-off)
+     - 0
+     - +0.091 (ECO); +0.091 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,317,833
+     - :doc:`28_release_1_2_antenna`
+   * - 51
+     - bzf
+     - release 1.1's top with run 50's partition merged, run 50's views,
+       with ``--record``; strict antenna probe on its GDS
+     - +0.270 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,725,869
+     - :doc:`28_release_1_2_antenna`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.

@@ -15,6 +15,22 @@ bzf,setup_slack_ns,0.270222
 bzf,synth_cells,1958
 bzf,timed_endpoints,4683
 bzf,wire_length_um,225536
+bzf_antenna,bench_pri_cycles,2005
+bzf_antenna,bench_steady_from_ns,511352
+bzf_antenna,bench_steady_to_ns,687930
+bzf_antenna,cell_area_um2,65875.4
+bzf_antenna,core_area_um2,4.42594e+06
+bzf_antenna,die_area_um2,4.53514e+06
+bzf_antenna,excepted_endpoints,16
+bzf_antenna,exceptions,11
+bzf_antenna,hold_slack_ns,0.072599
+bzf_antenna,max_delays_ns,26.0868
+bzf_antenna,period_ns,8.6956
+bzf_antenna,power_mw,33.8437
+bzf_antenna,setup_slack_ns,0.270222
+bzf_antenna,synth_cells,1958
+bzf_antenna,timed_endpoints,4683
+bzf_antenna,wire_length_um,225536
 bzf_eco,bench_pri_cycles,2005
 bzf_eco,bench_steady_from_ns,511352
 bzf_eco,bench_steady_to_ns,687930
@@ -46,6 +62,21 @@ bzf_sw,setup_slack_ns,0.051782
 bzf_sw,synth_cells,79790
 bzf_sw,timed_endpoints,17758
 bzf_sw,wire_length_um,2.57069e+06
+bzf_sw_antenna,bench_pri_cycles,2005
+bzf_sw_antenna,bench_steady_from_ns,511352
+bzf_sw_antenna,bench_steady_to_ns,687930
+bzf_sw_antenna,cell_area_um2,689677
+bzf_sw_antenna,core_area_um2,3.66001e+06
+bzf_sw_antenna,die_area_um2,3.66001e+06
+bzf_sw_antenna,excepted_endpoints,0
+bzf_sw_antenna,exceptions,2
+bzf_sw_antenna,hold_slack_ns,0.090756
+bzf_sw_antenna,period_ns,8.6956
+bzf_sw_antenna,power_mw,27.9901
+bzf_sw_antenna,setup_slack_ns,0.353289
+bzf_sw_antenna,synth_cells,79790
+bzf_sw_antenna,timed_endpoints,17758
+bzf_sw_antenna,wire_length_um,2.57309e+06
 bzf_sw_eco,bench_pri_cycles,2005
 bzf_sw_eco,bench_steady_from_ns,511352
 bzf_sw_eco,bench_steady_to_ns,687930

@@ -7,9 +7,13 @@
 # is reported.
 set -euo pipefail
 
-gds=$1
+# klayout takes a relative report path from the input's folder: make both
+# absolute
+gds=$(realpath -m "$1")
 top=$2
-out=$3
+out=$(realpath -m "$3")
+# reports from this cumulative ratio, the kit's limit unless given lower
+report=${4:-}
 deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 if [ ! -f "$gds" ]; then
   echo "antenna_strict: no GDS at $gds" >&2
@@ -22,6 +26,17 @@ sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
   -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
   -e "s|^ *script_dir = .*|script_dir = '$deck'|" \
   "$deck/antenna.drc" > "$out/antenna_strict.drc"
+if [ -n "$report" ] && ! awk -v ratio="$report" 'BEGIN { exit !(ratio > 0 && ratio <= 200) }'; then
+  echo "antenna_strict: a reporting ratio must lie above 0 and at most the limit of 200" >&2
+  exit 1
+fi
+if [ -n "$report" ]; then
+  sed -i "s/^ant_b_ratio = drc_rules\['Ant_b'\].to_f.*$/ant_b_ratio = $report/" "$out/antenna_strict.drc"
+  if ! grep -q "^ant_b_ratio = $report\$" "$out/antenna_strict.drc"; then
+    echo "antenna_strict: the kit's deck has changed, the reporting ratio was not set" >&2
+    exit 1
+  fi
+fi
 
 # each change must have taken, or the deck is the kit's own
 for pattern in '"d" => diode, var =>' "put('has_diode', 0)" 'area(d) > 0.16 ? 0 : area('; do
@@ -31,6 +46,12 @@ for pattern in '"d" => diode, var =>' "put('has_diode', 0)" 'area(d) > 0.16 ? 0 
   fi
 done
 
+rm -f "$out/antenna_strict.lyrdb"
+status=0
 klayout -b -r "$out/antenna_strict.drc" -rd input="$gds" -rd topcell="$top" \
-  -rd report="$out/antenna_strict.lyrdb" > "$out/antenna_strict.log" 2>&1
+  -rd report="$out/antenna_strict.lyrdb" > "$out/antenna_strict.log" 2>&1 || status=$?
+if [ $status -ne 0 ] || grep -qi "error\|unable to" "$out/antenna_strict.log" || [ ! -s "$out/antenna_strict.lyrdb" ]; then
+  echo "antenna_strict: klayout failed (exit $status), see $out/antenna_strict.log" >&2
+  exit 1
+fi
 python3 scripts/antenna_markers.py "$out/antenna_strict.lyrdb"

@@ -11,9 +11,11 @@ mkdir -p build/ci
 
 step model python3 model/check_model.py
 
-# release 1.1's configurations, read without running a check
+# the ECO releases' configurations, read without running a check
 step configurations signoff validate signoff/bzf_sw_eco.toml
 step configurations-top signoff validate signoff/bzf_eco.toml
+step configurations-antenna signoff validate signoff/bzf_sw_antenna.toml
+step configurations-antenna-top signoff validate signoff/bzf_antenna.toml
 
 step function-bzf verdict "$ACCEPTED" build/ci/function_bzf.log \
   signoff run signoff/bzf.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bzf
