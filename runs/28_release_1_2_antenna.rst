@@ -240,3 +240,93 @@ TopVia1 shape read`` on a copy of the GDS without those layers, and with
 copy that drops the extension of the pin's Metal2 point. The probe's
 report reader fails on release 1.1's report (16 markers at or over the
 limit) and passes on release 1.2's.
+
+Sign-off
+--------
+
+Run 50 is the ECO in the working build, on release 1.1's databases of run
+48, and sign-off of the partition on ``signoff/bzf_sw_antenna.toml``. Its
+first sign-off run failed on ``record`` alone, because runs/signoff.csv had
+no figures for the new configuration; the second, with ``--record``, wrote
+them. Run 51 is the top on ``signoff/bzf_antenna.toml`` with the new
+partition merged into its GDS and timed by the new views, also with
+``--record``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL bzf_sw_antenna (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS bzf_sw_antenna: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS bzf_antenna: 31 passed; not applicable: rebuilt, faults, record
+
+Sign-off's [frozen] figures for the partition are no cell added, removed,
+resized or moved and two nets rerouted, and every held layer (Metal1 to
+Via3, TopVia1 to TopMetal2), the base layers, netlist, clock tree, pins and
+outline report no change. Setup and hold are +0.353 and +0.091 ns in the
+partition and +0.270 and +0.073 ns at the top, as in release 1.1, and no
+slew, capacitance, fanout, DRC, LVS or antenna item is reported at either
+level. On run 50's and 51's databases the project's checks gave release
+1.1's figures: the top's files equal release 1.0's, the placed-design
+check (utilization 53.86%), all eight chains shift with no mismatch, the
+four-state reset in both phases and power states, the isolation simulation
+(80,884 beats compared, 158 blended, no always-on flop unknown), the drop
+at 1.25 times the workload (partition VDD_SW 0.179%, VSS 0.247%; top VDD
+1.070%, VDD_SW 0.024%, VSS 0.421%) and flat timing (+0.212 ns setup, +0.073
+ns hold). The strict probe on run 51's top GDS reported no marker.
+
+Review
+------
+
+A reviewer who had no part in the ECO read the requirements, the plan and
+the ECO's files, and worked cases on copies of run 50's files and clips of
+its GDS. The findings are A1 to A6 in doc/design_review.rst. The one of
+high severity was in the probe: with relative paths KLayout wrote no
+report and exited 0, so a clean build failed and an old report could pass
+a failing layout. All six are fixed in the release commit. The reviewer's
+own DRC of 30 um clips around each jumper, with the kit's main deck, gave
+the same markers before and after, all at the clips' edges, and the strict
+probe on clips that hold each whole net gave the same ratios as above.
+
+Release run
+-----------
+
+Runs 52 and 53 are ``make signoff`` started once in a fresh clone of
+commit 7b666b3 with build/ empty, and not resumed. It rebuilt release 1.0's
+databases, applied release 1.1's ECO and then this one, and took 137
+minutes at eight threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS bzf_sw_antenna: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS bzf_antenna: 31 passed; not applicable: lock, rebuilt, faults
+   antenna_strict: 0 markers, 0 at or over the limit, worst ratio 0.0 against 200
+   flat: PASS
+   failed: upf-check
+   14 passed, 1 failed
+
+The clone stands outside the project's usual place, where sign-off finds
+no locked files to compare, so ``lock`` is not applicable there; runs 50
+and 51 in the working tree passed it. Every figure recorded from runs 50
+and 51 was compared and held (``record``). Release 1.0's and release 1.1's
+partition netlists equal those of run 48 byte for byte, and the jumpers
+and the final DEF equal run 50's. The figures are run 50's and 51's: setup
++0.353 and hold +0.091 ns in the partition, +0.270 and +0.073 ns at the
+top, flat +0.212 and +0.073 ns, [frozen] no cell changed and two nets
+rerouted, drop at 1.25 times the workload 0.179% (VDD_SW) and 0.247% (VSS)
+in the partition and 1.070% (VDD) at the top, top utilization 53.86%. All
+eight chains shifted 1,276 cycles with no mismatch, and the isolation
+simulation compared 80,884 beats with no always-on flop unknown.
+``make signoff`` exits 1 because upf-check fails, which stays open in
+signoff/pending, as in releases 1.0 and 1.1.
+
+Open
+----
+
+* upf-check: no tool here reads the UPF (signoff/pending).
+* ``bzf*:antenna``, a 'tool:' row: sign-off's antenna check does not see a
+  gate whose driver joins only through a higher metal; the strict probe
+  stands in and passes. Sign-off notes that nothing fails under the row,
+  which is the tool's limit and not a mended fault.
+* Eight partition gates at 190 to 200 in the strict probe, one of them
+  (``A_ADDR[0]``, 198.3) with the same cause as the pins mended here.
+* The probe rests on a copy of the kit's deck changed at run time, and
+  takes 16 to 25 minutes on one thread.

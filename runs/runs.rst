@@ -548,6 +548,29 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (sign-off)
      - 3,725,869
      - :doc:`28_release_1_2_antenna`
+   * - 52
+     - bzf_sw
+     - release 1.2, ``make signoff`` uninterrupted in a clean clone of
+       commit 7b666b3 with build/ empty: release 1.0 rebuilt, release 1.1's
+       ECO, antenna ECO, GDS, SIGNOFF PASS, 30 checks
+     - +0.353 (ECO); +0.353 (sign-off)
+     - 0
+     - +0.091 (ECO); +0.091 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,317,833
+     - :doc:`28_release_1_2_antenna`
+   * - 53
+     - bzf
+     - release 1.2, same run: SIGNOFF PASS, 31 checks; strict antenna
+       probe on its GDS: no marker; flat +0.212, +0.073
+     - +0.270 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,725,869
+     - :doc:`28_release_1_2_antenna`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.
