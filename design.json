@@ -70,7 +70,8 @@
       "+test=bus_reset",
       "+test=resets +seed=3",
       "+test=phase +phase=1",
-      "+test=window"
+      "+test=window",
+      "+test=once"
     ]
   },
   "spec": "doc/interface.rst",

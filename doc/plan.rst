@@ -959,6 +959,9 @@ partition where it stands. It has these runs.
    * - ``window``
      - window framing, samples after 239, restarted streams, cut lines and a
        first sample at the last result write
+   * - ``once``
+     - results used by one line only: one-beat lines in consecutive cycles,
+       then a line whose first beat comes two cycles after the consuming one
 
 Sign-off checks the testbench on the RTL and the netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in all modes at the slow and fast

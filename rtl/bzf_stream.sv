@@ -104,8 +104,9 @@ module bzf_stream
   // rests at 0 otherwise, so that any first beat finds gate 0 read on its own edge.
   assign address_next = blending_next ? gate_next : 8'd0;
 
-  // a first beat may start a blended line unless one is still below gate 160
-  assign armed_next = ready && run && coef_valid && !window_done && !blending_next;
+  // A first beat may start a blended line unless one is still below gate 160. Ready clears
+  // one edge after the consuming first beat, so that beat's consume also disarms.
+  assign armed_next = ready && run && coef_valid && !window_done && !blending_next && !consume;
 
   always_ff @(posedge clk_core or negedge reset_n) begin
     if (!reset_n) begin

@@ -1164,3 +1164,28 @@
     line_blend(6, 3, 200, PACE_DENSE, "line after the sweep");
     events_exp(2'b00, "window end");
   endtask
+
+  // 13. results used by one line only, with first beats in consecutive cycles
+  task automatic test_once();
+    longint t;
+    init_dut();
+    short_load(0);
+    set_ctrl(2'b11);
+    for (int p = 0; p < 2; p++) begin
+      window_fast(-1, 1, p);
+      wait_ready(1, 4000, "window of PRI 1");
+      line_random();
+      expect_blend(p, NEVER, NEVER, "one-beat line of PRI 1");
+      expect_pass("one-beat line in the next cycle");
+      expect_pass("line of PRI 1 two cycles after the blended one");
+      t = cyc + 20;
+      line_post(1, 1, PACE_DENSE, 1, t);
+      line_post(p == 0 ? 0 : 1, 1, PACE_DENSE, 1, t + 1);
+      line_post(1, 200, PACE_DENSE, 1, t + 2);
+      line_join();
+      core_ticks(20);
+      status_exp(1, 0, 0, 0, 1, "results consumed by the first line");
+      events_exp(2'b01, "first beats without results set LATE only");
+      events_clear();
+    end
+  endtask

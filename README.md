@@ -78,7 +78,7 @@ revision 0.1.4, which the flow implements with (runs/24_cell_library.rst).
 | power/ | UPF of the two supply domains |
 | model/ | Python reference model and the generator of the test vectors |
 | tests/cases/ | vectors written by model/gen_vectors.py |
-| tb/ | self-checking testbench with twelve runs |
+| tb/ | self-checking testbench with thirteen runs |
 | constraints/ | SDC of each level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and each level's settings |
 | eco/ | release 1.1's ECO on release 1.0's routed partition and release 1.2's antenna ECO on release 1.1's: stage scripts and their make rules (eco/eco.mk, eco/antenna.mk) |
