@@ -273,21 +273,11 @@ FORCE:
 ci:
 	scripts/ci.sh
 
-# release 1.2: both levels from the committed files to GDS, release 1.1's
-# ECO and the antenna ECO on the partition, sign-off, the project's own
-# checks and the strict antenna probe on the antenna ECO's layout
+# release 1.3: both levels from the committed files to GDS, the top with
+# the mended range stream, release 1.1's and 1.2's ECOs on the partition,
+# sign-off, the project's own checks and the strict antenna probe
 signoff:
-	scripts/signoff_antenna.sh
-
-# release 1.1: sign-off and the project's checks on the first ECO's layout
-.PHONY: signoff-1.1
-signoff-1.1:
-	scripts/signoff_eco.sh
-
-# release 1.0: sign-off and the project's checks on the layout of make layout
-.PHONY: signoff-1.0
-signoff-1.0:
-	scripts/signoff.sh
+	scripts/signoff_arming.sh
 
 # hand-off views and the power intent as OpenROAD reads it
 include flow/views.mk

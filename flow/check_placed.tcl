@@ -154,27 +154,88 @@ if {$wrong_layer} {
   passed "every port on Metal2 to Metal5"
 }
 
-# routing layers: the flow's setting, and no signal wire above it
+# routing layers: the flow's setting, and no signal wiring above Metal5,
+# regular or special; a routed net's segments and vias are in its regular
+# wire, so each one is decoded
 if {$::env(MIN_ROUTING_LAYER) ne "Metal2" || $::env(MAX_ROUTING_LAYER) ne "Metal5"} {
   fault "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not Metal2 to Metal5"
 }
+set highest [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+proc above {layer} {
+  expr {$layer ne "NULL" && [$layer getRoutingLevel] > $::highest}
+}
+set opcodes {}
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+  dict set opcodes [set odb::dbWireDecoder_$name] $name
+}
+set decoder [odb::dbWireDecoder]
 set high_wires 0
+set high_nets 0
+set routed_nets 0
 foreach net [[block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  set count 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne "NULL" && [string match Top* [[$box getTechLayer] getName]]} {
-        incr high_wires
+      if {[above [$box getTechLayer]]} {
+        incr count
       }
     }
   }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr routed_nets
+    $decoder begin $wire
+    set layer NULL
+    set points 0
+    while 1 {
+      set opcode [dict get $opcodes [$decoder next]]
+      switch $opcode {
+        END_DECODE {
+          break
+        }
+        PATH - JUNCTION - SHORT - VWIRE {
+          set layer [$decoder getLayer]
+          set points 0
+        }
+        POINT - POINT_EXT {
+          incr points
+          if {$points > 1 && [above $layer]} {
+            incr count
+          }
+        }
+        VIA - TECH_VIA {
+          set via [expr {$opcode eq "VIA" ? [$decoder getVia] : [$decoder getTechVia]}]
+          set bottom [$via getBottomLayer]
+          set top [$via getTopLayer]
+          if {[above $top]} {
+            incr count
+          }
+          set layer [expr {$layer eq $top ? $bottom : $top}]
+          set points 1
+        }
+        RECT {
+          if {[above $layer]} {
+            incr count
+          }
+        }
+      }
+    }
+  }
+  if {$count} {
+    if {$high_nets < 5} {
+      puts "check: [$net getName] has $count segments or vias above Metal5"
+    }
+    incr high_nets
+    incr high_wires $count
+  }
 }
 if {$high_wires} {
-  fault "$high_wires signal wires above Metal5"
+  fault "$high_wires signal segments and vias above Metal5, on $high_nets nets"
 } else {
-  passed "signals routed on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+  passed "signals of $routed_nets routed nets on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 }
 
 # scan: every flop a scan flop in exactly one chain of its own clock,

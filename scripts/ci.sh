@@ -11,27 +11,25 @@ mkdir -p build/ci
 
 step model python3 model/check_model.py
 
-# the ECO releases' configurations, read without running a check
-step configurations signoff validate signoff/bzf_sw_eco.toml
-step configurations-top signoff validate signoff/bzf_eco.toml
-step configurations-antenna signoff validate signoff/bzf_sw_antenna.toml
-step configurations-antenna-top signoff validate signoff/bzf_antenna.toml
+# the release's configurations, read without running a check
+step configurations signoff validate signoff/bzf_sw_antenna.toml
+step configurations-top signoff validate signoff/bzf_arming.toml
 
 step function-bzf verdict "$ACCEPTED" build/ci/function_bzf.log \
-  signoff run signoff/bzf.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bzf
+  signoff run signoff/bzf_arming.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bzf
 
 step function-bzf_sw verdict "$ACCEPTED" build/ci/function_bzf_sw.log \
-  signoff run signoff/bzf_sw.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bzf_sw
+  signoff run signoff/bzf_sw_antenna.toml --only lock,design,bench,coverage,mutants --out build/ci/function_bzf_sw
 
 step flow-bzf_sw make ci-flow
 
 step early-bzf_sw verdict "$ACCEPTED" build/ci/early_bzf_sw.log \
-  signoff run signoff/bzf_sw.toml --early build/bzf_sw/global.odb --out build/ci/early_bzf_sw
+  signoff run signoff/bzf_sw_antenna.toml --early build/bzf_sw/global.odb --out build/ci/early_bzf_sw
 
 step synth-bzf make synth-level LEVEL=bzf
 
 step early-bzf verdict "$ACCEPTED" build/ci/early_bzf.log \
-  signoff run signoff/bzf.toml --early build/bzf/synth.v --out build/ci/early_bzf
+  signoff run signoff/bzf_arming.toml --early build/bzf/synth.v --out build/ci/early_bzf
 
 step targets-bzf_sw make check LEVEL=bzf_sw
 
