@@ -279,6 +279,13 @@ ci:
 signoff:
 	scripts/signoff_arming.sh
 
+# release 1.3's flat timing on sign-off's extraction of both levels
+.PHONY: arming-flat
+arming-flat:
+	TOP_BUILD=build/antenna/$(TOP_LEVEL) PARTITION_BUILD=build/antenna/$(PARTITION_LEVEL) \
+	  TOP_SIGNOFF=build/signoff/$(TOP_LEVEL)_arming PARTITION_SIGNOFF=build/signoff/$(PARTITION_LEVEL)_antenna \
+	  FLAT_OUT=build/antenna/flat FLAT_SIGNOFF_ONLY=1 scripts/flat_timing.sh
+
 # hand-off views and the power intent as OpenROAD reads it
 include flow/views.mk
 

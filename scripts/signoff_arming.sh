@@ -37,8 +37,6 @@ step antenna-probe make antenna-probe
 step signoff-bzf_arming verdict "$ACCEPTED" build/signoff_logs/bzf_arming.log signoff run signoff/bzf_arming.toml
 
 # after both sign-off runs, so that it reads their extraction
-step flat-timing env TOP_BUILD=build/antenna/bzf PARTITION_BUILD=build/antenna/bzf_sw \
-  TOP_SIGNOFF=build/signoff/bzf_arming PARTITION_SIGNOFF=build/signoff/bzf_sw_antenna \
-  FLAT_OUT=build/antenna/flat FLAT_SIGNOFF_ONLY=1 scripts/flat_timing.sh
+step flat-timing make arming-flat
 
 summary
