@@ -31,6 +31,22 @@ bzf_antenna,setup_slack_ns,0.270222
 bzf_antenna,synth_cells,1958
 bzf_antenna,timed_endpoints,4683
 bzf_antenna,wire_length_um,225536
+bzf_arming,bench_pri_cycles,2005
+bzf_arming,bench_steady_from_ns,511352
+bzf_arming,bench_steady_to_ns,687930
+bzf_arming,cell_area_um2,66194.8
+bzf_arming,core_area_um2,4.42594e+06
+bzf_arming,die_area_um2,4.53514e+06
+bzf_arming,excepted_endpoints,16
+bzf_arming,exceptions,11
+bzf_arming,hold_slack_ns,0.070002
+bzf_arming,max_delays_ns,26.0868
+bzf_arming,period_ns,8.6956
+bzf_arming,power_mw,33.9131
+bzf_arming,setup_slack_ns,0.223593
+bzf_arming,synth_cells,1962
+bzf_arming,timed_endpoints,4683
+bzf_arming,wire_length_um,225720
 bzf_eco,bench_pri_cycles,2005
 bzf_eco,bench_steady_from_ns,511352
 bzf_eco,bench_steady_to_ns,687930

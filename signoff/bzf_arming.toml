@@ -111,3 +111,12 @@ lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+
+# release 1.1's targets, beyond the specification's, kept by this release
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.20
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
