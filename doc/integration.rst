@@ -420,22 +420,15 @@ scaled up and down by 11%, and are therefore estimates, as are the slow and
 fast timing models and constraints computed with them. Sign-off extracts every corner afresh with its own
 rules, and its timing figures do not rest on these SPEF.
 
-Release 1.1's views come from ``make eco-views`` and stand in
-build/eco/LEVEL/views, with the same files. The partition's are written from
-the ECO's final database. Its slow and fast SPEF are the nominal extraction
-with the capacitance scaled by 1.12 and 0.88 and the resistance kept, as
-sign-off scales them, and are estimates for the same reason. The top's
-database, netlists and SPEF are release 1.0's, and its GDS holds the ECO's
-partition. The partition's abstract is the same as release 1.0's, so the
-top needs no new placement.
-
-Release 1.2's views come from ``make antenna-views`` and stand in
-build/antenna/LEVEL/views, with the same files, made the same way as
-release 1.1's. The partition's differ from release 1.1's only in the two
-nets that carry a Metal5 jumper: its netlists and abstract are the same,
-and its SPEF and timing models follow the new wiring. The top's database,
-netlists and SPEF are still release 1.0's, and its GDS holds release 1.2's
-partition. These are the views to hand off.
+The views to hand off come from ``make antenna-views`` and stand in
+build/antenna/LEVEL/views, with the same files. The partition's are written
+from its database after both ECOs (``make eco-layout`` and ``make
+antenna-layout``). Its slow and fast SPEF are the nominal extraction with the
+capacitance scaled by 1.12 and 0.88 and the resistance kept, as sign-off
+scales them, and are estimates for the same reason. The top's database,
+netlists and SPEF are those of ``make layout``, and its GDS holds the
+partition after both ECOs, whose abstract is the one that the top was placed
+with.
 
 Each SDC stands alone and sources no other file. The block's port delays
 count from the mean clock arrival at its port registers, and the standalone
@@ -494,11 +487,11 @@ These items were not run, or are judged only in part.
   the net, as the kit's deck does, so it does not see a gate whose driver
   joins only through a higher metal. The project's strict probe (``make
   antenna-probe``) counts a diode only on the layers that reach it and
-  stands in for that part of the check on the top's GDS. In release 1.1 it
-  found two memory input pins of the partition over the cumulative limit of
-  200 (lane 4's sample buffer ``A_ADDR[1]`` at 243.6, the weight table's
-  ``A_DIN[15]`` at 204.4). Release 1.2 gives each a Metal5 jumper beside
-  the pin (62.5 and 59.3), and no gate is at or over 200.
+  stands in for that part of the check on the top's GDS. Two memory input
+  pins of the partition whose nets reach their drivers only through Metal5
+  (lane 4's sample buffer ``A_ADDR[1]`` and the weight table's
+  ``A_DIN[15]``) carry a Metal5 jumper beside the pin for that reason, and
+  no gate is at or over the cumulative limit of 200.
 * Chip-level timing with the block's models and the chip's clock tree has
   not been run. Flat timing of both levels' netlists, on sign-off's
   extraction, passes in every mode and corner.

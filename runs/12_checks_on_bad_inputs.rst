@@ -14,6 +14,10 @@ of the placed partition with bank 3 turned from MX to R0:
    ...
    exit 2
 
+Its routing-layer test, which reads each signal net's regular wire, fails
+on a routed partition with one net rewired on TopMetal1
+(:doc:`29_release_1_3_arming`).
+
 The CI check (``flow/ci.tcl`` and ``flow/sdc_matches.sh``) with constraints
 that give the outputs no delay and name a port that does not exist:
 

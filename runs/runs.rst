@@ -571,6 +571,55 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (sign-off)
      - 3,725,869
      - :doc:`28_release_1_2_antenna`
+   * - 54
+     - bzf_sw
+     - release 1.3's build: ``make antenna-layout`` in a fresh clone of
+       commit d35d035 with build/ empty (release 1.0's partition, release
+       1.1's ECO, antenna ECO, GDS); sign-off on bzf_sw_antenna.toml:
+       SIGNOFF PASS, 30 checks, every recorded figure held
+     - +0.353 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,317,833
+     - :doc:`29_release_1_3_arming`
+   * - 55
+     - bzf
+     - release 1.3's top, same build: the mended RTL laid out by ``make
+       layout``'s flow, its GDS with run 54's partition; sign-off with
+       ``--only`` and ``--record`` for the new configuration's figures
+     - +0.226 (flow); +0.224 (sign-off)
+     - 0
+     - +0.071 (flow); +0.070 (sign-off)
+     - 0
+     - 0
+     - 3,726,203
+     - :doc:`29_release_1_3_arming`
+   * - 56
+     - bzf_sw
+     - release 1.3, ``make signoff`` in run 54's clone at commit d790b15,
+       not resumed: SIGNOFF PASS on bzf_sw_antenna.toml, 30 checks,
+       [frozen] 0 cells and 2 nets
+     - +0.353 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,317,833
+     - :doc:`29_release_1_3_arming`
+   * - 57
+     - bzf
+     - release 1.3, same run: SIGNOFF OPEN on bzf_arming.toml, 29 checks
+       pass, open only design (13 bench runs against 12); strict antenna
+       probe: no marker; flat +0.167, +0.070
+     - +0.224 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,726,203
+     - :doc:`29_release_1_3_arming`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.
