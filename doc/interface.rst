@@ -154,8 +154,7 @@ port rises, so the first address, data or read handshake completes on the
 fourth edge at the earliest. A master that holds its valid earlier waits, and
 nothing it offers is lost. The core-side streams have no flow control. After
 ``rst_core_n`` the input registers capture again from the third ``clk_core``
-edge after the port rises, and a sample or beat offered before that edge is
-dropped.
+edge after the port rises, and a sample offered before that edge is dropped.
 
 Range stream
 ------------
@@ -209,8 +208,8 @@ first beat then consumes the results, which are used by this line only. The
 rest of the line stays blended up to gate 159, unless one of these ends it
 first: a new first beat, a window that completes (``OVERRUN``), ``RUN``
 clearing, or the domain leaving the on state. The remaining beats then pass
-unchanged. A first beat in the cycle right after the results become ready is
-not yet blended.
+unchanged. A first beat launched on the edge on which the results become ready
+is not yet blended, and one launched on the next edge is.
 
 A first beat that does not start a blended line sets ``LATE`` if ``RUN`` is set
 and the results of at least one window have become ready since ``RUN`` was
@@ -269,8 +268,14 @@ first first sample after a core reset. The window is complete when sample 239
 of both streams has been written. Window complete is registered on the second
 ``clk_core`` edge after the input register captures the later of the two
 samples 239, or the third when the short-pulse sample 239 comes in the same
-cycle as a long-pulse sample. The window takes the PRI number of its
-long-pulse first sample.
+cycle as a long-pulse sample that is kept. The window takes the PRI number of
+its long-pulse first sample. A first sample that comes before the window in
+progress is complete drops that window, and no flag is set.
+
+A sample that arrives before ``DOMAIN_ON`` rises may not be stored, so a
+window that began earlier would be processed from stale buffer contents.
+Software sets ``RUN`` only after the reload of Integration, section Software,
+which outlasts any such window.
 
 On window complete, results still ready are dropped (and ``OVERRUN`` is set
 if they were never consumed), a blended line that has not reached gate 160
@@ -287,7 +292,7 @@ Timing contract for the neighbours
 
 * A PRI starts with the long-pulse first sample, and the short-pulse first
   sample follows within 16 core cycles. Samples 0 to 239 of both streams
-  arrive within 2,300 core cycles of the PRI's start (12 MS/s on average).
+  arrive within 2,290 core cycles of the PRI's start (12 MS/s on average).
 * A PRI lasts at least 4,600 core cycles (40 us), from first sample to first
   sample.
 * The line of PRI n starts no earlier than 4,600 core cycles after that PRI's
@@ -384,6 +389,7 @@ enters it.
      - ``DRAIN``
    * - ``DRAIN``
      - every lane idle, no blended beat in flight and the loader idle
+       (load-enable low and no data write being stored)
      - ``CLAMP``
    * - ``CLAMP``
      - always
@@ -417,15 +423,17 @@ sequencer keeps VDD_SW up in those states.
 
 Counted from the edge that first samples ``pwr_req`` high in ``ON``,
 ``DOMAIN_ON`` falls on that edge and no beat captured after it is blended.
-``DRAIN`` lasts one to six cycles in the RTL. A blended beat in flight holds
-it for up to six cycles, an abort of processing for four and a loader write
-for three. The clamps are raised on the edge that enters ``CLAMP`` and
-``pwr_ack`` rises one edge later, on the second to seventh edge after the
-request was sampled. Counted from the edge that samples ``pwr_req``
-low and ``pwr_rail_good`` high in ``OFF``, ``pwr_ack`` falls on that edge,
-``sw_rst_n`` is released on edge 16 and the clamps open and ``DOMAIN_ON``
-rises on edge 20. A request or a rail failure during ``WAKE`` or ``RELEASE``
-raises ``pwr_ack`` on the edge that samples it, with the clamps still raised.
+``DRAIN`` lasts one to six cycles in the RTL, and two in an idle block with
+``RUN`` clear, because load-enable falls one edge after ``DOMAIN_ON``. A
+blended beat in flight holds it for up to six cycles, an abort of processing
+for four and a loader write for three. The clamps are raised on the edge that
+enters ``CLAMP`` and ``pwr_ack`` rises one edge later, on the second to seventh
+edge after the request was sampled. Counted from the edge that samples
+``pwr_req`` low and ``pwr_rail_good`` high in ``OFF``, ``pwr_ack`` falls on
+that edge, ``sw_rst_n`` is released on edge 16 and the clamps open and
+``DOMAIN_ON`` rises on edge 20. A request or a rail failure during ``WAKE`` or
+``RELEASE`` raises ``pwr_ack`` on the edge that samples it, with the clamps
+still raised.
 
 The domain counts as on only in ``ON``. Leaving ``ON`` clears ``RUN`` and
 ``COEF_VALID``, aborts processing and clears results-ready, so software
@@ -477,14 +485,15 @@ The slave is AXI4-Lite with an 8-bit address and 32-bit data, on ``clk_bus``.
      - in
      - Read data ready.
 
-One write and one read are in progress at a time, and the two are
-independent. Write address and data may come in either order or together,
-and the write acts on the edge on which the later of the two is taken. The
-write's ready outputs then stay low until its response has been taken. A
-register write is answered in the next cycle. A data write is answered when
-the core has stored or refused it, at most 12 core cycles after it was taken.
-A read takes its data on the edge that takes its address and is answered in
-the next cycle, and ``s_axi_arready`` stays low until the data has been taken.
+One write and one read are in progress at a time, and the two are independent.
+Write address and data may come in either order or together, and the write acts
+on the edge on which the later of the two is taken. The write's ready outputs
+then stay low until its response has been taken, and rise on the edge that
+takes it. A register write is answered in the next cycle. A data write is
+answered when the core has stored or refused it, at most 12 core cycles after
+it was taken. A read takes its data on the edge that takes its address and is
+answered in the next cycle, and ``s_axi_arready`` stays low until the data has
+been taken, and rises on the edge that takes it.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -686,8 +695,8 @@ from 511 to 0). A write to ``WEIGHT_DATA`` stores w[``GATE``] and advances
 ``GATE``, which wraps from 255 to 0. Both are data writes. A data write is
 refused with SLVERR, and changes nothing, while ``LOAD_EN`` is low, or with
 ``SLOT`` 3 or a lane number that the block lacks (5 and 6 at five lanes). An
-accepted data write clears ``COEF_VALID`` and results-ready. A refused write
-does not advance the address.
+accepted data write clears ``COEF_VALID`` and results-ready. A write answered
+with SLVERR does not advance the address.
 
 ``LOAD_EN`` is high only while the domain is on, the core is out of reset,
 ``RUN`` is clear, every lane is idle and no blended beat is in flight or being
@@ -707,6 +716,10 @@ k / 3 and ``SLOT`` = k mod 3 of every bank, written once with ``LANE`` 7.
 
 Where requests meet
 -------------------
+
+In this table W is the ``clk_core`` edge that registers window complete and
+F = W + ``PRI_CYCLES`` the edge on which the results become ready. A value
+launched on edge N is captured on edge N+1.
 
 .. list-table::
    :header-rows: 1
@@ -733,8 +746,11 @@ Where requests meet
    * - a data write and a lane or crossfade read of one memory
      - cannot meet, because of the ``LOAD_EN`` rule
    * - a data write and a power-down request or a core reset
-     - The write completes with SLVERR and may or may not have been stored,
-       and the power controller leaves ``DRAIN`` once the loader is idle.
+     - The write is answered with OKAY, in which case it was stored and the
+       address advances, or with SLVERR, in which case it may or may not
+       have been stored and the address does not advance. A write that the
+       core stored before ``LOAD_EN`` fell gets OKAY, except against a core
+       reset. The power controller leaves ``DRAIN`` once the loader is idle.
    * - a crossfade read and a collector read of the weight table
      - The crossfade reads. The collector waits a cycle and tries again.
    * - a collector write and a crossfade read of the result buffer
@@ -743,16 +759,27 @@ Where requests meet
    * - a ``RUN`` write of 0 and a window that completes in the same cycle
      - Processing starts and is aborted at once, or does not start.
        Results-ready stays clear either way.
-   * - a first sample and window complete in the same cycle
-     - Processing does not start. ``OVERRUN`` is set if ``RUN`` and
-       ``COEF_VALID`` are set or the ready results were not consumed.
-   * - a first sample in the cycle in which processing finishes
-     - The results become ready, nothing is aborted and ``OVERRUN`` is not
-       set. The stream restarts its count.
-   * - a first beat and window complete in the same cycle
-     - The line is not blended. ``OVERRUN`` is set if the ready results were
-       not consumed, and ``LATE`` as for any first beat that does not start
-       a blended line.
+   * - a ``CTRL`` write that sets ``RUN`` or ``COEF_VALID`` and window
+       complete
+     - The window is processed if the write was taken on or before W.
+   * - ``RUN`` clearing, or the domain leaving the on state, in the cycle in
+       which processing finishes
+     - The processing either finishes, setting ``PRI_CYCLES`` and
+       ``READY_PRI``, or is aborted. Results-ready stays clear either way.
+   * - a first sample and window complete
+     - A first sample launched on W-1 means processing does not start, and
+       ``OVERRUN`` is set if ``RUN`` and ``COEF_VALID`` are set or the ready
+       results were not consumed. One launched on W lets processing start,
+       and then aborts it as in section Down-converter streams.
+   * - a first sample and the end of processing
+     - A first sample launched on F-2 or F-1 lets the results become ready,
+       aborts nothing, leaves ``OVERRUN`` clear and restarts the stream's
+       count. One launched on F-3 or earlier aborts the processing.
+   * - a first beat and window complete
+     - A first beat launched on W is not blended. ``LATE`` is set as for any
+       first beat that does not start a blended line, and ``OVERRUN`` if the
+       ready results were not consumed. A first beat launched on W-1 is
+       blended, and window complete ends its line with ``OVERRUN``.
    * - a power-down request during a blended line
      - Beats already blended leave as blended before the clamps are raised,
        and the rest of the line passes unchanged.
