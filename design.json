@@ -70,8 +70,7 @@
       "+test=bus_reset",
       "+test=resets +seed=3",
       "+test=phase +phase=1",
-      "+test=window",
-      "+test=once"
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -935,7 +935,9 @@ partition where it stands. It has these runs.
        writes that clear results-ready, the first PRI after reload
    * - ``late``
      - lines one PRI late, a line after the next window, PRI numbers that do
-       not match
+       not match, results used by one line only (one-beat lines in
+       consecutive cycles, then a line whose first beat comes two cycles
+       after the consuming one)
    * - ``overrun``
      - a PRI below the minimum, first samples during processing, a window
        that completes under a blended line
@@ -959,9 +961,6 @@ partition where it stands. It has these runs.
    * - ``window``
      - window framing, samples after 239, restarted streams, cut lines and a
        first sample at the last result write
-   * - ``once``
-     - results used by one line only: one-beat lines in consecutive cycles,
-       then a line whose first beat comes two cycles after the consuming one
 
 Sign-off checks the testbench on the RTL and the netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in all modes at the slow and fast

@@ -131,7 +131,7 @@ module bzf_tb;
     bench_start();
     case (test_name)
       "workload", "latency", "reload", "late", "overrun", "loader",
-      "power", "core_reset", "bus_reset", "resets", "phase", "window", "once": started = 1;
+      "power", "core_reset", "bus_reset", "resets", "phase", "window": started = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         bench_end();
@@ -167,6 +167,7 @@ module bzf_tb;
     @(posedge started);
     if (test_name == "late") begin
       test_late();
+      test_once();
       bench_end();
     end
   end
@@ -231,14 +232,6 @@ module bzf_tb;
     @(posedge started);
     if (test_name == "window") begin
       test_window();
-      bench_end();
-    end
-  end
-
-  initial begin
-    @(posedge started);
-    if (test_name == "once") begin
-      test_once();
       bench_end();
     end
   end

@@ -1165,12 +1165,11 @@
     events_exp(2'b00, "window end");
   endtask
 
-  // 13. results used by one line only, with first beats in consecutive cycles
+  // 4, continued from test_late's end: results used by one line only, with first beats
+  // in consecutive cycles
   task automatic test_once();
     longint t;
-    init_dut();
-    short_load(0);
-    set_ctrl(2'b11);
+    events_clear();
     for (int p = 0; p < 2; p++) begin
       window_fast(-1, 1, p);
       wait_ready(1, 4000, "window of PRI 1");
