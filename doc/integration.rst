@@ -25,8 +25,8 @@ The radar timing must keep the contract of Interface, section Timing contract
 for the neighbours, and the down-converter the sample rate limit of Interface,
 section Down-converter streams. In radar terms the minimum PRI caps the pulse
 repetition frequency at 25 kHz. Both streams deliver samples 0 to 239 within
-2,290 core cycles of the PRI's start, which is 12 MS/s on average, so the
-window completes at most 2,290 core cycles after the first sample. Each
+2,290 core cycles of the PRI's start, which is 12 MS/s on average, so window
+complete is registered at most 2,294 core cycles after the first sample. Each
 compressed line must start after the results of its PRI are ready and reach
 gate 160 before the next window completes. Plan, section Processing of one PRI,
 gives the resulting start window, which is about 2,130 cycles wide at the
