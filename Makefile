@@ -273,18 +273,21 @@ FORCE:
 ci:
 	scripts/ci.sh
 
-# release 1.3: both levels from the committed files to GDS, the top with
-# the mended range stream, release 1.1's and 1.2's ECOs on the partition,
-# sign-off, the project's own checks and the strict antenna probe
+# release 1.4: both levels from the committed files to GDS, the top with
+# the mended range stream and the ECO on its PRI inputs, release 1.1's and
+# 1.2's ECOs on the partition, sign-off, the project's own checks and the
+# strict antenna probe. The script's makes must not inherit this level's
+# settings, or the top's stages would see them in their stamps.
 signoff:
-	scripts/signoff_arming.sh
+	env $(foreach name,$(LEVEL_VARIABLES),-u $(name)) scripts/signoff_pri.sh
 
-# release 1.3's flat timing on sign-off's extraction of both levels
+# release 1.3's flat timing on sign-off's extraction of both levels, against
+# release 1.1's margins
 .PHONY: arming-flat
 arming-flat:
 	TOP_BUILD=build/antenna/$(TOP_LEVEL) PARTITION_BUILD=build/antenna/$(PARTITION_LEVEL) \
 	  TOP_SIGNOFF=build/signoff/$(TOP_LEVEL)_arming PARTITION_SIGNOFF=build/signoff/$(PARTITION_LEVEL)_antenna \
-	  FLAT_OUT=build/antenna/flat FLAT_SIGNOFF_ONLY=1 scripts/flat_timing.sh
+	  FLAT_OUT=build/antenna/flat FLAT_SETUP_MIN=0.20 FLAT_HOLD_MIN=0.05 FLAT_SIGNOFF_ONLY=1 scripts/flat_timing.sh
 
 # hand-off views and the power intent as OpenROAD reads it
 include flow/views.mk
@@ -294,3 +297,6 @@ include eco/eco.mk
 
 # release 1.2, the antenna ECO on release 1.1's partition
 include eco/antenna.mk
+
+# release 1.4, the ECO on release 1.3's top
+include eco/pri.mk

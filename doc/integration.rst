@@ -421,15 +421,16 @@ scaled up and down by 11%, and are therefore estimates, as are the slow and
 fast timing models and constraints computed with them. Sign-off extracts every corner afresh with its own
 rules, and its timing figures do not rest on these SPEF.
 
-The views to hand off come from ``make antenna-views`` and stand in
-build/antenna/LEVEL/views, with the same files. The partition's are written
-from its database after both ECOs (``make eco-layout`` and ``make
-antenna-layout``). Its slow and fast SPEF are the nominal extraction with the
-capacitance scaled by 1.12 and 0.88 and the resistance kept, as sign-off
-scales them, and are estimates for the same reason. The top's database,
-netlists and SPEF are those of ``make layout``, and its GDS holds the
-partition after both ECOs, whose abstract is the one that the top was placed
-with.
+The views to hand off come from ``make pri-views``, with the same files. The
+partition's stand in build/antenna/bzf_sw/views and are written from its
+database after both of its ECOs (``make eco-layout`` and ``make
+antenna-layout``). The top's stand in build/pri/bzf/views and are written
+from its database after the ECO on its PRI inputs (``make pri-layout``) on
+the layout of ``make layout``. At both levels the slow and fast SPEF are the
+nominal extraction with the capacitance scaled by 1.12 and 0.88 and the
+resistance kept, as sign-off scales them, and are estimates for the same
+reason. The top's GDS holds the partition after both of its ECOs, whose
+abstract is the one that the top was placed with.
 
 Each SDC stands alone and sources no other file. The block's port delays
 count from the mean clock arrival at its port registers, and the standalone

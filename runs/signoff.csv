@@ -63,6 +63,22 @@ bzf_eco,setup_slack_ns,0.270222
 bzf_eco,synth_cells,1958
 bzf_eco,timed_endpoints,4683
 bzf_eco,wire_length_um,225536
+bzf_pri,bench_pri_cycles,2005
+bzf_pri,bench_steady_from_ns,511352
+bzf_pri,bench_steady_to_ns,687930
+bzf_pri,cell_area_um2,66194.8
+bzf_pri,core_area_um2,4.42594e+06
+bzf_pri,die_area_um2,4.53514e+06
+bzf_pri,excepted_endpoints,16
+bzf_pri,exceptions,11
+bzf_pri,hold_slack_ns,0.070002
+bzf_pri,max_delays_ns,26.0868
+bzf_pri,period_ns,8.6956
+bzf_pri,power_mw,33.9136
+bzf_pri,setup_slack_ns,0.420138
+bzf_pri,synth_cells,1962
+bzf_pri,timed_endpoints,4683
+bzf_pri,wire_length_um,225868
 bzf_sw,bench_pri_cycles,2005
 bzf_sw,bench_steady_from_ns,511352
 bzf_sw,bench_steady_to_ns,687930
