@@ -18,6 +18,12 @@ Its routing-layer test, which reads each signal net's regular wire, fails
 on a routed partition with one net rewired on TopMetal1
 (:doc:`29_release_1_3_arming`).
 
+Flat timing's margins (``FLAT_SETUP_MIN``, ``FLAT_HOLD_MIN``) fail release
+1.3's layout at +0.167 ns against +0.20 ns, and the chain check of the ECO
+on the PRI inputs (``eco/input_delay.tcl``) fails on the ECO's own database,
+where the delay cell already sits behind the buffer
+(:doc:`30_release_1_4_pri`).
+
 The CI check (``flow/ci.tcl`` and ``flow/sdc_matches.sh``) with constraints
 that give the outputs no delay and name a port that does not exist:
 

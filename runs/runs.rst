@@ -620,6 +620,19 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (sign-off)
      - 3,726,203
      - :doc:`29_release_1_3_arming`
+   * - 58
+     - bzf
+     - release 1.4 trial on run 54's build: the ECO on release 1.3's top
+       (two delay cells moved behind their input buffers, 0 cells added,
+       resized or moved, 6 nets rerouted), SIGNOFF PASS on bzf_pri.toml,
+       30 checks, figures recorded; flat +0.353, +0.070
+     - +0.420 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,726,203
+     - :doc:`30_release_1_4_pri`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.
