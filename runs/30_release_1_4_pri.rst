@@ -142,3 +142,37 @@ range stream's is ``u_stream.address_q[2]`` from ``rng_in_valid`` (+0.36 ns).
    * - top cells (placed)
      - 3,345
      - 3,345
+
+Release run
+-----------
+
+``make antenna-layout`` ran in a fresh clone of commit 8dfdcc9 with build/
+empty, in 159 minutes at eight threads with other runs beside it (run 59).
+Release 1.3's final DEFs of both levels came out identical to run 54's.
+``make signoff`` then ran in the same clone at commit 28502c5, whose changes
+since 8dfdcc9 are no input of release 1.3's layout stages, and was not
+resumed (runs 60 and 61). No layout stage ran again, since the script's
+makes no longer inherit the partition's settings. The ECO wrote the same
+route database as the trial, byte for byte. The run took 113 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS bzf_sw_antenna: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS bzf_pri: 31 passed; not applicable: lock, rebuilt, faults
+   antenna_strict: 0 markers, 0 at or over the limit, worst ratio 0.0 against 200
+   flat: PASS
+   failed: upf-check
+   15 passed, 1 failed
+
+Flat timing is the trial's, +0.353 ns setup and +0.070 ns hold, and the
+top's sign-off has +0.420 ns and +0.070 ns, with [frozen] at 0 cells added,
+removed, resized or moved and 6 nets rerouted. Its record check, which the
+trial wrote, passes 18 of 18. upf-check fails as in every release
+(signoff/pending), so the script ends with one step failed. The other
+checks give release 1.3's figures. IR at 1.25 times the workload is 0.179%
+(VDD_SW) and 0.247% (VSS) in the partition, and 0.939% (VDD), 0.024%
+(VDD_SW) and 0.313% (VSS) at the top. Utilization is 53.86%. All eight
+chains shift, with 621 to 622 flops in chains 0 to 5 and 471 and 111 in
+chains 6 and 7. The isolation simulation compares 80,884 beats, 158 of
+them blended, and no always-on flop goes unknown. In the clone sign-off reports the lock as not
+applicable, and ``signoff --only lock,design`` passed in the working tree.

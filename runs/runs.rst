@@ -633,6 +633,42 @@ design area (cells and macros; at the top the partition counts whole).
      - 0 (sign-off)
      - 3,726,203
      - :doc:`30_release_1_4_pri`
+   * - 59
+     - bzf_sw, bzf
+     - release 1.4's layout: ``make antenna-layout`` in a fresh clone of
+       commit 8dfdcc9 with build/ empty, 159 min at eight threads; release
+       1.3's final DEFs of both levels identical to run 54's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`30_release_1_4_pri`
+   * - 60
+     - bzf_sw
+     - release 1.4, ``make signoff`` in run 59's clone at commit 28502c5,
+       not resumed: SIGNOFF PASS on bzf_sw_antenna.toml, 30 checks
+     - +0.353 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 2,317,833
+     - :doc:`30_release_1_4_pri`
+   * - 61
+     - bzf
+     - release 1.4, same run: the ECO on the PRI inputs (the same
+       database as run 58), SIGNOFF PASS on bzf_pri.toml, 31 checks,
+       [frozen] 0 cells and 6 nets; strict antenna probe: no marker; flat
+       +0.353, +0.070
+     - +0.420 (sign-off)
+     - 0
+     - +0.070 (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 3,726,203
+     - :doc:`30_release_1_4_pri`
 
 The floorplan's sizes are derived in :doc:`00_floorplan`, and the flow's
 checks are shown failing on bad inputs in :doc:`12_checks_on_bad_inputs`.
