@@ -12,7 +12,7 @@ switched partition on VDD_SW and an always-on top level on VDD.
 ![Routed partition bzf_sw after release 1.1's ECO; release 1.2 adds two Metal5 jumpers](doc/images/bzf_sw_eco_routed.png)
 
 Release 1.4 is commit 28502c5, and the commits after it change only
-documents and records. It is an ECO on release 1.3's top. Hold repair had
+documents, records and the wording of one row in signoff/pending. It is an ECO on release 1.3's top. Hold repair had
 put a delay cell between each PRI number input (`rng_in_pri[1:0]`) and its
 input buffer, for the hold of the PRI register, so the PRI compare on the
 path to the predicted address waited 0.6 ns for it too. The ECO moves each
@@ -28,8 +28,7 @@ UPF (runs 59 to 61 in runs/runs.rst, runs/30_release_1_4_pri.rst).
 
 Releases 1.3 (commit d790b15), 1.2 (7b666b3), 1.1 (ca6cacd) and 1.0
 (ca01183) rebuild and run their own sign-off with `make signoff` at their
-own commits.
-Their sign-off scripts (scripts/signoff_arming.sh,
+own commits. Their sign-off scripts (scripts/signoff_arming.sh,
 scripts/signoff_antenna.sh, scripts/signoff_eco.sh, scripts/signoff.sh,
 scripts/top_unchanged.sh) and top-level configurations
 (signoff/bzf_arming.toml, signoff/bzf_antenna.toml, signoff/bzf_eco.toml,
@@ -132,8 +131,8 @@ layout stages, took 113 minutes and was not resumed (runs 60 and 61,
 runs/30_release_1_4_pri.rst). It ran the ECO on the top and signed both
 levels off: the partition by signoff/bzf_sw_antenna.toml and the top by
 signoff/bzf_pri.toml, each with SIGNOFF PASS in every mode and corner, DRC,
-LVS, its [frozen] table and the goals included. The top's [frozen] table is
-release 1.3's top, and its goals add the ECO's own: no cell added, removed,
+LVS, its [frozen] table and the goals included. The top's [frozen] table starts
+from release 1.3's top, and its goals add the ECO's own: no cell added, removed,
 resized or moved, and at most six nets routed again. Flat timing meets
 release 1.1's margins, and the strict antenna probe finds no gate at or
 over 200. The project's own checks pass but upf-check, which stays open, so
