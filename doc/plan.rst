@@ -254,16 +254,17 @@ The limit follows from the sample rate. At 12 MS/s a sample arrives every
 and processing is held to the time in which one window arrives. The sample
 buffers and the result buffer hold one PRI each and the writer overwrites the
 window in place, so the next PRI must not begin before the lanes are done.
-Window complete comes 239 × 9.58 = 2,290 cycles after the first sample, and
-the results are ready at most 2,300 cycles later, at 4,590 cycles. The
-shortest PRI that keeps the writer behind the lanes is therefore 4,600 cycles
-(40 µs). The line of PRI n can be blended only once its results are ready, so
-it starts no earlier than 4,600 cycles after that PRI's first sample. It must
-reach gate 160 before the window of PRI n + 1 completes, which at the minimum
-PRI is 4,600 + 2,290 = 6,890 cycles after that first sample. A line of one
-beat per cycle therefore has a start window of 6,890 - 160 - 4,600 = 2,130
-cycles at the minimum PRI, and the window widens by each cycle by which the PRI
-is longer. These rules on the neighbours are stated in Interface, section
+Sample 239 comes 239 × 9.58 = 2,290 cycles after the first sample and window
+complete at most 2,294 cycles after it, and the results are ready at most
+2,300 cycles after window complete, at 4,594 cycles. The shortest PRI that
+keeps the writer behind the lanes is therefore 4,600 cycles (40 µs). The line
+of PRI n can be blended only once its results are ready, so it starts no
+earlier than 4,600 cycles after that PRI's first sample. It must reach gate
+160 before the window of PRI n + 1 completes, which at the minimum PRI is
+about 4,600 + 2,290 = 6,890 cycles after that first sample. A line of one beat
+per cycle therefore has a start window of about 6,890 - 160 - 4,600 = 2,130
+cycles at the minimum PRI, and the window widens by each cycle by which the
+PRI is longer. These rules on the neighbours are stated in Interface, section
 Timing contract for the neighbours.
 
 Results are used once. The window takes the PRI number of its long-pulse first
